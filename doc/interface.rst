@@ -1,0 +1,147 @@
+Joiner interface
+================
+
+This is what the joiner shows at its ports and registers. The behaviour behind it is given in the plan (doc/plan.rst), whose terms are used here: beat, row, slot, tag, window, operation.
+
+Top ports
+---------
+
+All data ports are synchronous to `clk` except the AXI4-Lite ports, which are synchronous to `aclk`. Every valid/ready pair transfers on a rising edge where both are high. A source must hold its valid and payload until the transfer, and ready may depend on valid.
+
+=============== ==== ===== =========================================================================
+port            dir  width meaning
+=============== ==== ===== =========================================================================
+clk             in   1     core clock, 1.111 ns
+rst_n           in   1     synchronous reset of the `clk` domain, active low
+plane_valid     in   4     plane p offers a beat (bit p)
+plane_data      in   1024  plane p's row in bits 256p+255 to 256p, word w in bits 32w+31 to 32w
+plane_seq       in   64    plane p's chunk sequence number in bits 16p+15 to 16p
+plane_row       in   12    plane p's row (slice) in bits 3p+2 to 3p
+plane_ready     out  4     plane p's beat is accepted when plane_valid[p] is also high
+host_valid      out  1     a row is offered to the host
+host_data       out  256   the row's sum, word w in bits 32w+31 to 32w
+host_seq        out  16    the row's chunk sequence number
+host_row        out  3     the row's index within the chunk
+host_missing    out  4     bit p set when plane p was not folded into the row
+host_error      out  1     the row was found with an uncorrectable check error
+host_ready      in   1     the host takes the row
+aclk            in   1     AXI4-Lite clock, 2.222 ns, rising edges on rising edges of `clk`
+aresetn         in   1     synchronous reset of the `aclk` domain, active low
+axil_aw*        in   12    write address channel (awvalid, awready, awaddr)
+axil_w*         in   32    write data channel (wvalid, wready, wdata, wstrb)
+axil_b*         out  2     write response channel (bvalid, bready, bresp)
+axil_ar*        in   12    read address channel (arvalid, arready, araddr)
+axil_r*         out  32    read data channel (rvalid, rready, rdata, rresp)
+scan_en         in   1     scan shift enable, 0 in functional operation
+scan_in         in   37    scan chain inputs
+scan_out        out  37    scan chain outputs
+=============== ==== ===== =========================================================================
+
+The chunk sequence number is `seq[15:0]`. `seq[6:0]` is the slot and `seq[15:7]` is the tag. Every beat of one row must carry the same sequence number and row, and a plane sends at most one beat of each row. Because tags are compared in serial-number order and a closed slot keeps its tag, every slot must receive a beat at least once in every 256 of its chunks (32,768 sequence numbers). Otherwise the next chunk of that slot compares as older and its beats are dropped as late.
+
+Scan chain bits are assigned as follows: bits 4s to 4s+3 are the four chains of slice s, bits 32 to 35 are the top's `clk` chains and bit 36 is the top's `aclk` chain.
+
+Slice ports
+-----------
+
+Every slice input except `out_ready` and `scan_en` is registered right behind its pin.
+
+================== ==== ===== ======================================================================
+port               dir  width meaning
+================== ==== ===== ======================================================================
+clk                in   1     core clock
+rst_n              in   1     synchronous reset, active low
+in_valid           in   1     a beat is delivered (no ready: the sender holds a credit)
+in_data            in   256   the beat's row
+in_seq             in   16    the beat's sequence number
+in_plane           in   2     the beat's plane
+in_age_enable      in   1     slot ages may advance
+in_credit          out  1     one window entry was freed (one pulse per entry)
+out_valid          out  1     the head of the output buffer is offered
+out_data           out  256   the row's sum
+out_seq            out  16    the row's sequence number
+out_missing        out  4     planes not folded into the row
+out_error          out  1     uncorrectable check error in the row
+out_ready          in   1     the row is taken
+cfg_enable         in   1     issue enable (beats still enter the window)
+cfg_timeout_limit  in   4     timeout in ticks, 0 disables
+cfg_timeout_scale  in   2     a tick is 2^(6+scale) enabled cycles
+cfg_inject         in   4     error injection on every write-back, see INJECT
+sts_corrected      out  1     pulse: an operation's read was corrected
+sts_uncorrected    out  1     pulse: an operation's read had an uncorrectable error
+sts_timeout        out  1     pulse: a row left partial by eviction or displacement
+sts_late           out  1     pulse: a beat was dropped as late
+scan_en            in   1     scan shift enable
+scan_in            in   4     scan chain inputs
+scan_out           out  4     scan chain outputs
+================== ==== ===== ======================================================================
+
+A slice accepts a beat on every edge where `in_valid` is high. The sender must hold a credit for it: credits start at zero, the slice returns 8 pulses on `in_credit` after its reset ends, and one more for each window entry it frees.
+
+Registers
+---------
+
+The AXI4-Lite slave has a 12-bit address and 32-bit data. Address bits 1:0 are ignored. Every register is in the `clk` domain and is reset by `rst_n` alone. Writes honour `wstrb`. Unmapped addresses read as 0 and ignore writes. Every response is OKAY.
+
+======= ================== ====== ========== =================================================================
+address name               access reset      fields
+======= ================== ====== ========== =================================================================
+0x000   ID                 RO     0x4A520001 block identifier and revision
+0x004   CONTROL            RW     0x000000FF [7:0] issue enable of slice n (bit n)
+0x008   TIMEOUT            RW     0x00000038 [3:0] limit in ticks (0 disables), [5:4] scale
+0x00C   INJECT             RW     0x00000000 [0] one-bit data error, [1] two-bit data error, [2] one-bit tag error, [3] two-bit tag error, [15:8] slice n selected (bit n)
+0x010   STATUS             W1C    0x00000000 [0] corrected, [1] uncorrected, [2] timeout, [3] late, [4] replay (always 0 in this revision)
+0x014   CORRECTED_COUNT    RO     0          corrected events of all slices
+0x018   UNCORRECTED_COUNT  RO     0          uncorrected events of all slices
+0x01C   TIMEOUT_COUNT      RO     0          rows that left partial
+0x020   LATE_COUNT         RO     0          beats dropped as late
+======= ================== ====== ========== =================================================================
+
+Unlisted bits read as 0. The counters are 32 bits wide, wrap, and count every event of every slice, up to eight in one cycle. A STATUS bit is set by any slice's event and cleared by writing 1 to it.
+
+Error injection flips bits of the codeword that a selected slice writes back, after the check bits are computed, on every write while the bit is set. A one-bit data error flips bit 5 of data word 0, a two-bit data error flips bits 5 and 6. A one-bit tag error flips bit 0 of the stored tag, a two-bit tag error flips bits 0 and 1. The copy of the tag is not touched.
+
+AXI4-Lite transfers
+~~~~~~~~~~~~~~~~~~~
+
+The slave handles one transfer at a time. A write is accepted on the edge where `awvalid` and `wvalid` are both high and the slave is idle, and `awready` and `wready` are asserted together for that edge. A read is accepted when `arvalid` is high and the slave is idle, and a write wins when both arrive together. The write reaches its register on the next `clk` edge, and `bvalid` rises one `aclk` cycle after acceptance. `rdata` is sampled from the register one `aclk` cycle after acceptance, and `rvalid` rises with it.
+
+The write strobe is stretched over one `aclk` cycle, which is two `clk` cycles, so the `clk` side acts on its rising edge only. Each accepted write therefore acts on its register for exactly one `clk` cycle.
+
+Where requests meet
+-------------------
+
+**Beats of one slot.** For two beats of one row that reach the window d cycles apart, the second one waits in the window and enters stage 1 by the bypass exactly four cycles after the first when 1 <= d <= 6. From d = 7 on, the first one's write has landed and the second one reads the row. The row never leaves twice, and no beat is lost.
+
+**Fold order.** Beats of a slot fold in the order in which they entered the window. Beats accepted at the plane ports on different edges with nothing waiting ahead of them fold in acceptance order. Otherwise the order is free.
+
+**Eviction against an arriving beat.** A slot is not chosen for eviction while one of its beats is in the window or one of its operations is in flight. Once the eviction has issued, a beat of that row folds nothing: it finds the slot closed with its own tag and is dropped as late.
+
+**Newer or older tag.** A beat with a newer tag than an open row displaces it (the row leaves partial, the beat then opens the slot). A beat with an older tag, or with the tag of a closed slot, is dropped as late. A newer tag reopens a closed slot without output.
+
+**Closed slot.** A closed slot keeps its tag and final mask until a newer tag reopens it.
+
+**Uncorrectable error.** The row leaves at once with `host_error` set and its slot is closed, as the plan gives. The sequence number and mask come from the copy when the tag and mask code itself failed.
+
+**Duplicate beat.** A beat whose plane bit is already set in an open row with its tag is folded in again, and the mask is unchanged.
+
+**Status event against its clear.** When an event and a write of 1 to its STATUS bit reach the register in the same `clk` cycle, the bit stays set.
+
+**AXI4-Lite access against either reset.** No AXI4-Lite transfer is accepted while `aresetn` is asserted, or while the `rst_n` sequence has closed the slave, from one cycle after the pin register sees `rst_n` low until the registers are released and the slave reopens. An access in the first cycle in which the slave is open again is accepted and acts normally. A transfer accepted before a reset reaches its register before the register enters reset.
+
+**Plane ports against reset.** `plane_ready` is low from one cycle after the pin register sees `rst_n` low until after the slices have left reset. Beats accepted before that are discarded by the reset.
+
+**Host stall.** While `host_ready` is low the egress fills, then the slices' output buffers, and then the slice pipelines hold. No row is lost or sent twice, and no slot ages while the stall lasts.
+
+Timing budgets at the ports
+---------------------------
+
+Budgets count from the mean clock arrival at the registers.
+
+========================== ======= =========
+ports                      input   output
+========================== ======= =========
+plane_*                    0.500   0.555
+host_*                     0.390   0.445
+axil_* (on `aclk`)         1.000   1.000
+========================== ======= =========

@@ -1,0 +1,238 @@
+Cross-plane reduction joiner
+============================
+
+The joiner adds the FP32 partial sums that the four network planes of the NIC return for each 256-byte chunk. A chunk is eight rows of 256 bits, each row eight FP32 words, and row n of every chunk is reduced in slice n. The block is eight identical slices between a crossbar on the south side and an egress merge on the north side, implemented in ASAP7 at 900 MHz as a two-level hierarchy: the slice (`joiner_slice`) is hardened once and placed eight times in the top (`joiner`).
+
+A beat is one row of one chunk from one plane. Its sequence number (16 bits) names the chunk. The low seven bits are the slot, which selects one of the slice's 128 row buffers, and the upper nine bits are the tag. A row leaves the block once all four planes have been folded in, or partial when its slot times out, is displaced by a newer chunk, or is found corrupted. The ports and registers are specified in the interface specification (doc/interface.rst).
+
+Levels, clocks and modes
+------------------------
+
+======== =============== ========== ==========================================================
+level    module          instances  sign-off configuration
+======== =============== ========== ==========================================================
+top      `joiner`        1          signoff/joiner.toml
+slice    `joiner_slice`  8          signoff/slice.toml, instances u_slice_0 to u_slice_7, all R0
+======== =============== ========== ==========================================================
+
+======== ======== ========== ================================================================
+clock    port     period     domain
+======== ======== ========== ================================================================
+`clk`    `clk`    1.111 ns   crossbar, slices, egress, configuration and status registers
+`aclk`   `aclk`   2.222 ns   AXI4-Lite slave only
+======== ======== ========== ================================================================
+
+`aclk` is generated outside the block from the source of `clk`, and every rising edge of `aclk` coincides with a rising edge of `clk`. The two clocks are timed together, so every path between them is an ordinary synchronous path and no synchronizer is used. The mode `func` runs both clocks at their periods. The mode `shift` runs both at 10 ns with `scan_en` held at 1. There is no separate capture mode.
+
+Resets are active low and synchronous: `rst_n` for the `clk` domain and `aresetn` for the `aclk` domain. No register has an asynchronous reset, because the ASAP7 scan flops have none.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+`rst_n` is registered at the pin and drives a reset sequencer in the top. The sequencer orders the `clk` domain as follows.
+
+#. One cycle after the pin register shows reset, `plane_ready` falls and the AXI4-Lite slave stops accepting transfers.
+#. At least two cycles after the ports close, the crossbar, credit counters, egress merge and the configuration and status registers enter reset, and the slices follow within two cycles. The gap lets an AXI4-Lite write that was accepted before the ports closed reach its register first.
+#. The internal resets stay asserted for at least 8 cycles after the pin register releases, however short the pulse on `rst_n`, so every stage of every reset pipeline and every credit in flight is in reset at the same time.
+#. The release order is: crossbar, credit counters, egress and registers first; the slices at least four cycles later; `plane_ready` and the AXI4-Lite slave at least four cycles after the slices.
+
+A slice returns its eight credits, one per cycle, once its own reset has ended, so the crossbar counters are already out of reset when the first credit arrives and no credit is lost or counted twice. A beat accepted after the ports reopen waits in its skid buffer until credits arrive.
+
+A reset of one domain alone behaves as follows.
+
+* `rst_n` alone discards every beat and row in the block, empties every slot, and returns the configuration, status bits and counters to their reset values. The AXI4-Lite slave keeps its state. It accepts no new transfer until the sequencer has released the registers, and a transfer accepted before the reset completes normally (a read returns the value that the register holds when it is sampled).
+* `aresetn` alone returns the AXI4-Lite slave to idle and drops any response that was pending. The configuration and the data path are untouched.
+
+Data path
+---------
+
+The path of one beat is given below by the register edge on which it arrives, counting from its acceptance at the plane port.
+
+====== ==============================================================
+edge   register
+====== ==============================================================
+0      plane port register (two-entry skid buffer, acceptance)
+1      crossbar grant and granted beat
+2      slice issue window (the slice's input register)
+3      macro read address (inside the macros)
+4      checked and corrected row
+5      stage 1: selected operands
+6 to 8 adder stages 2 to 4
+9      slice output buffer, macro write
+10, 11 egress merge levels 1 and 2
+12     egress merge level 3, the host output register
+====== ==============================================================
+
+Crossbar
+~~~~~~~~
+
+Each plane port accepts a beat into a two-entry skid buffer, and `plane_ready` is the registered state of that buffer. The head beat of each plane is offered to the slice that its `plane_row` names. For each slice, the crossbar grants one of the planes whose head beat is for that slice, round robin among them, and only while it holds a credit for that slice. The granted beats and the grants are registered in one stage near the die's centre. The four registered beats are broadcast along the south strip, and a 4:1 select at each slice's south edge, driven by that slice's registered grant, feeds the slice's window directly.
+
+Each slice starts with zero credits at the crossbar. A credit is taken on every grant and returned by `in_credit` when the slice frees a window entry. The return passes one register in the top, so a credit comes back 5 cycles after its grant at the earliest. A slice that takes one beat per cycle therefore has at most 6 credits in use, and the window depth of 8 leaves two in hand.
+
+Slice pipeline
+~~~~~~~~~~~~~~
+
+The slice keeps a row buffer for each of its 128 slots in five `fakeregfile_128x64` macros behind the wrapper `joiner_regfile`. Four hold the row's data words (words 2k and 2k+1 in macro k), and the fifth, the side macro, holds the check bits of the four data words, the slot's tag and arrival mask with their own check bits, and a copy of the tag and mask. A slot table in flops holds each slot's state (empty, open or closed) and its age.
+
+**Window.** The window holds up to 8 accepted beats with their sequence number and plane. Beats of one slot leave the window in the order in which they entered it. An entry is freed, and its credit returned, when its beat enters stage 1 or is dropped at the check stage.
+
+**Issue.** In each cycle the slice issues at most one operation into stage 1 and at most one read. The order of priority is:
+
+#. *Bypass.* The oldest window beat of a slot, when that slot has an operation in stage 4 with the same sequence number that keeps the slot open, enters stage 1 directly, exactly four cycles after that operation entered it, and takes its sum and mask from stage 4 as its row. It reads nothing.
+#. *Eviction.* A slot chosen by the timeout scan issues a read.
+#. *Read.* The oldest window beat whose slot has no operation in flight (read stage, check stage or stages 1 to 4), and no older beat of its own slot in the window, issues a read.
+
+A bypass and a read can both issue in one cycle. Because the bypass takes stage 1, the operation in the check stage, if there is one, holds for that cycle, and the read stage and the macros' output hold with it (the macros keep their read data while their read enable is low). The check stage holds even when its operation is a drop, so at most one window entry is freed in a cycle. The read stage holds whenever the check stage holds, even when it is empty, and no new read issues in that cycle.
+
+The bypass, the read and the scan are decided from the state before the edge. An operation in stage 4 that writes back on an edge still counts as in flight for a read decided for that edge. The scan keeps the slot that it has chosen in a one-entry eviction register and chooses no other slot until that eviction has issued.
+
+**Check.** The row and side word that a read returns are corrected (SEC-DED, a (72,64) code for each data word and a (19,13) code for the tag and mask) and registered together with the operation. Then, from the slot's state and the tags, the operation is decided as in the table below, and its operands are registered in stage 1.
+
+**Fold.** Eight FP32 adder lanes add the row and the beat in stages 2 to 4 (IEEE 754 binary32 addition, round to nearest even, subnormals kept, every NaN result the quiet NaN 0x7FC00000). Stage 1 has a fold enable. When it is off, the beat's operand is forced to -0.0, so the row passes unchanged. When a new row is opened, the row operand is -0.0, so the sum is the beat itself.
+
+**Write-back and output.** When an operation leaves stage 4, its row is written back to all five macros with new check bits, and the slot table takes the new state. When the operation completes or evicts a row, the row is also pushed into the output buffer. A slot is never read on the edge that writes it, because a read issues only when no operation of its slot is in flight.
+
+Every operation in flight carries its full sequence number, its arrival mask after the operation, and whether it keeps the slot open. This is what the bypass compares. At most one operation of a slot is in flight at any time.
+
+Operations at the check stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tag is newer than the stored tag when their difference, modulo 512, lies between 1 and 255, and older when it lies between 256 and 511.
+
+=============== ================= ==============================================================================
+slot state      beat's tag        operation
+=============== ================= ==============================================================================
+empty           any               open: row = beat, mask = the beat's plane, slot open, age 0
+open            equal             fold: mask gains the plane; when all four bits are set, the row leaves and the slot is closed
+open            older             drop: the beat is discarded and counted as late
+open            newer             displace: the stored row leaves partial and the slot is closed; the beat stays in the window and issues again
+closed          equal or older    drop: the beat is discarded and counted as late
+closed          newer             open, as for an empty slot, with no output
+(eviction)      none              evict: the stored row leaves partial and the slot is closed
+=============== ================= ==============================================================================
+
+A displaced or evicted row leaves with `host_missing` set for the planes that did not arrive, and raises the timeout status event. A displacement or an eviction carries the sequence number of the row that leaves and does not keep the slot open, so no beat takes the bypass from it. A displaced beat keeps its window entry, which is freed when the beat opens the slot on its second issue. A closed slot keeps its tag and final mask in the side macro, so a beat that arrives after its row has left is recognized and dropped.
+
+A beat folds into a row even when its plane bit is already set. The mask does not change, and the duplicate is added twice. The second revision drops such a beat.
+
+Errors
+~~~~~~
+
+Data words are checked when the slot is open. The side word is checked when the slot is open or closed. Nothing read for an empty slot is used or checked. A corrected error raises the corrected status event once for the operation.
+
+An uncorrectable error raises the uncorrected status event. When it is in the tag and mask code, the copy in the side word supplies the tag and mask. An open row with an uncorrectable error leaves at once with `host_error` set and its slot is closed: a beat of its tag is folded in first, an eviction or displacement sends it as it is, and an older beat is dropped as late without sending it. In a closed slot the copy decides whether the beat is late.
+
+Hold
+~~~~
+
+The output buffer holds 4 rows. The hold is a register loaded from the buffer's occupancy before each edge, not counting the row being pushed or popped on that edge. When the buffer holds 3 rows, the hold stops the whole slice pipeline from the next cycle on: window issue, macro reads and writes, the adder and the bypass. Because the register reacts one cycle late, one more row can be pushed before the hold takes effect, and the fourth entry is kept for it. While the pipeline holds, no window entry is freed, so credits stop and the crossbar stops granting beats to that slice. The slice still accepts the beats for which it has already returned credits.
+
+`out_ready` is the one slice input that is not registered, because it only pops the output buffer. The hold depends only on the buffer's registered occupancy.
+
+Timeout
+~~~~~~~
+
+A slot's age counts ticks from the cycle in which it was opened, up to 15. A tick is 2^(6+scale) cycles in which the age enable is asserted (scale from the TIMEOUT register, so 64 to 512 cycles). A slot whose age has reached the limit (1 to 15, 0 disables the timeout) is evicted. A scan visits every slot at least once every 128 cycles, and evicts an aged open slot when no operation of it is in flight and no beat of it is in the window. The eviction then waits for the read port like a beat.
+
+The age enable comes from the top, registered. It is deasserted while any slice has a row that the egress cannot take (`out_valid` high and `out_ready` low), or any plane's head beat waits for a credit. A stall that the block itself causes therefore stops every slot's age, and a row whose missing beat is held anywhere inside the block does not time out.
+
+Egress merge
+~~~~~~~~~~~~
+
+The egress merge is a pipelined tree of 2:1 round-robin merges along the north strip. Level 1 merges slices 2k and 2k+1, level 2 merges pairs of level-1 outputs, and level 3 merges the two halves. Each level has a two-entry skid buffer, and the third level's first entry is the host output register. A merge item carries the row, its sequence number, its slice (`host_row`), its missing mask and its error flag.
+
+Order of folds
+~~~~~~~~~~~~~~
+
+The fold order is the order in which the slice issues the beats of a slot, which is the order in which they enter its window. Two beats of a row accepted at the plane ports on different edges, with no beat waiting ahead of either at the crossbar, fold in the order of acceptance. Beats accepted on the same edge, and beats that waited at the crossbar, fold in any order. The testbench therefore accepts a row when some order of its arrived beats gives all eight words exactly.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A lone beat takes 12 cycles from acceptance to the host output register. A beat accepted d cycles after its row predecessor, with 1 <= d <= 6, waits for the predecessor's bypass slot and leaves at 16 - d cycles, so the worst case without contention is 15 cycles (d = 1), one in hand against the budget of 16. From d = 7 on, the predecessor's write has landed and the beat takes the read path in 12 cycles. Contention means another beat waiting ahead at the crossbar, the window or the egress, or a row predecessor that itself waited. With `LANES` = 4 a beat spends two cycles in the lanes, which adds one cycle.
+
+Each slice folds one beat per cycle, the block takes four plane beats per cycle when they fall in different slices, and the egress returns one row per cycle: 256 bits at 900 MHz is 230.4 Gb/s against the planes' 200 Gb/s.
+
+Sizes
+-----
+
+=========================== ======= ===========================================================
+item                        value   derivation
+=========================== ======= ===========================================================
+window depth (credits)      8       credit loop of 6 cycles at one beat per cycle, plus 2
+plane skid buffer           2       registered ready with one cycle of reaction
+output buffer               4       registered hold (3 rows) plus the one row in hand
+egress skid buffers         2       registered ready at each level
+age                         4 bits  limit 1 to 15 ticks
+tick                        64-512  cycles, 2^(6+scale)
+side word                   64 bits 32 check bits, 9 tag, 4 mask, 6 check, 13 copy
+=========================== ======= ===========================================================
+
+Memories
+--------
+
+Each slice has five `fakeregfile_128x64` macros (1R1W, 128 words of 64 bits, 8.36 by 33.6 um, all pins on M4 on the left edge). The kit ships a model with other pins, so the project's own model (macros/fakeregfile_128x64.v) is used in simulation. Reads and writes are synchronous on one clock, the read data is held while the read enable is low, and write masks are tied high. The Liberty view is typical only, so timing through the macro carries a 10% derate, and figures that depend on it are estimates. Power-up contents are random and never read, because the slot table starts empty.
+
+The side word is laid out as follows.
+
+========= =========================================
+bits      content
+========= =========================================
+31:0      check bits of data words 0 to 3 (8 each)
+40:32     tag
+44:41     arrival mask
+50:45     check bits of the tag and mask
+59:51     copy of the tag
+63:60     copy of the mask
+========= =========================================
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is twice as tall as wide, and its outline is set for 53% utilization from the area of the first synthesis (see Sizing). The five macros stand upright in two columns against the east and west edges, with their pins facing the logic between them, so the west column is mirrored. The lanes 2k and 2k+1 are placed next to data macro k, which keeps each lane's read and write buses short. The window lies along the south edge, where the beats enter, and the output buffer along the north edge, where the rows leave. Beside the macro pins there is room for about five hold buffers on each input.
+
+============================== ===============================================================
+pins                           edge
+============================== ===============================================================
+clk                            south, centre
+in_*, in_credit                south
+out_*, out_ready               north
+rst_n, cfg_*, sts_*, scan_*    west, where the west macro column leaves room
+(reserved)                     west, one free place for the second revision's `sts_replay`
+============================== ===============================================================
+
+The slice routes M1 to M6, and its supply pins are its M6 straps. A macro grid joins the macros' supply pins.
+
+Top
+~~~
+
+The top is a row of the eight slices, slice n at the n-th place from the west, between a south strip and a north strip. A strip of about 20 um on the west side holds the AXI4-Lite slave, the configuration and status registers and the scan pins. The channels between slices are at most 12 um wide and carry each slice's configuration, status and reset up its west side. The south strip holds the plane registers, the crossbar near the die's centre and the broadcast, whose 1,104 bits run the whole width on M4 and M6 (M7 is vertical, and M8 and M9 carry power). The north strip holds the merge tree, with level 1 above each pair of slices and level 3 at the centre. The strips' heights are set from global-route congestion.
+
+============================================ =====================
+pins                                         edge
+============================================ =====================
+clk, rst_n                                   south, centre
+plane_*                                      south
+host_*                                       north
+aclk, aresetn, axil_*, scan_*                west
+============================================ =====================
+
+The top routes M1 to M7. Its grid joins the slices' M6 straps with M7 straps, under M8 and M9. The top is fed at C4 bumps at most 50 um apart on each rail. The static IR drop limit of 3% per rail is shared as 0.5% in the slice and 2.5% at the top, with 3 mW for each macro.
+
+Clocks and test
+---------------
+
+Each level has its own clock tree. In the slice, the macros' clock pins are joined to the register tree after it is built, so that the macros are clocked with the registers that feed and read them. The top's tree balances its own registers against the slices' clock pins, using the insertion delay of the slice's timing views.
+
+Clock gates (`ICGx1_ASAP7_75t_R` behind the wrapper `joiner_clock_gate`) enable each wide register group by its valid bit and the hold. Their test enable is `scan_en`.
+
+Scan is inserted on the placed database by the project's own script: plain flops are swapped for scan flops, and chains are stitched by location. Each slice has four chains, and the top has four chains of `clk` registers and one of `aclk` registers, each on its own `scan_in` and `scan_out` bit.
+
+Second revision
+---------------
+
+The second revision drops a beat whose plane bit is already set in its slot's mask, including against beats in flight (the compare uses the mask that the bypass carries), turns its fold enable and write off, and raises a sticky status bit at the top. This revision reserves for it spare cells beside the mask compare and the fold enable and near the top's status registers, spare flops on existing `clk` leaves, a free place on the slice's west edge for `sts_replay`, and STATUS bit 4.

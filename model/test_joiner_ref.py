@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+import random
+import sys
+
+import joiner_ref as ref
+
+ONE = 0x3F800000
+TWO = 0x40000000
+HALF = 0x3F000000
+
+
+def beat_words(value):
+    return [value] * ref.WORDS
+
+
+def seq(tag, slot):
+    return (tag << 7) | slot
+
+
+def complete_row():
+    slice_ = ref.Slice()
+    rows = slice_.run([(seq(3, 5), plane, beat_words(ONE)) for plane in range(4)])
+    return len(rows) == 1 and rows[0].missing == 0 and rows[0].data == beat_words(0x40800000)
+
+
+def duplicate_folds_twice():
+    slice_ = ref.Slice()
+    rows = slice_.run([(seq(1, 0), 0, beat_words(ONE)), (seq(1, 0), 0, beat_words(ONE))])
+    slot = slice_.slots[0]
+    return rows == [] and slot.mask == 1 and slot.data == beat_words(TWO)
+
+
+def late_after_completion():
+    slice_ = ref.Slice()
+    beats = [(seq(2, 9), plane, beat_words(ONE)) for plane in range(4)]
+    rows = slice_.run(beats + [(seq(2, 9), 1, beat_words(ONE))])
+    return len(rows) == 1 and slice_.counters.late == 1
+
+
+def newer_tag_displaces():
+    slice_ = ref.Slice()
+    rows = slice_.run([(seq(4, 1), 0, beat_words(ONE)), (seq(5, 1), 2, beat_words(HALF))])
+    slot = slice_.slots[1]
+    return (len(rows) == 1 and rows[0].seq == seq(4, 1) and rows[0].missing == 0b1110
+            and slot.state == ref.OPEN and slot.tag == 5 and slot.mask == 0b0100 and slice_.counters.timeout == 1)
+
+
+def older_tag_is_late():
+    slice_ = ref.Slice()
+    rows = slice_.run([(seq(5, 1), 0, beat_words(ONE)), (seq(4, 1), 2, beat_words(HALF))])
+    return rows == [] and slice_.counters.late == 1 and slice_.slots[1].mask == 1
+
+
+def tag_wraps():
+    return ref.compare_tags(0, 511) == "newer" and ref.compare_tags(511, 0) == "older" and ref.compare_tags(256, 0) == "older"
+
+
+def eviction_then_late():
+    slice_ = ref.Slice()
+    slice_.run([(seq(7, 3), 0, beat_words(ONE))])
+    rows = slice_.evict(3)
+    rows += slice_.run([(seq(7, 3), 1, beat_words(ONE))])
+    return len(rows) == 1 and rows[0].missing == 0b1110 and slice_.counters.late == 1
+
+
+def uncorrectable_leaves_at_once():
+    slice_ = ref.Slice()
+    slice_.run([(seq(7, 3), 0, beat_words(ONE))])
+    rows, again = slice_.beat(seq(7, 3), 1, beat_words(ONE), uncorrectable=True)
+    return len(rows) == 1 and rows[0].error and rows[0].missing == 0b1100 and not again
+
+
+def fold_order_matters():
+    big = 0x4B800000
+    beats = [beat_words(big), beat_words(ONE), beat_words(ONE)]
+    forward = ref.fold_in_order(beats)
+    backward = ref.fold_in_order(list(reversed(beats)))
+    return forward != backward
+
+
+def random_rows_complete():
+    generator = random.Random(7)
+    slice_ = ref.Slice()
+    beats = []
+    for chunk in range(200):
+        planes = list(range(4))
+        generator.shuffle(planes)
+        beats += [(seq(chunk >> 7, chunk & 127), plane, beat_words(generator.getrandbits(32) & 0x7F7FFFFF)) for plane in planes]
+    rows = slice_.run(beats)
+    return len(rows) == 200 and all(row.missing == 0 for row in rows)
+
+
+CASES = [complete_row, duplicate_folds_twice, late_after_completion, newer_tag_displaces, older_tag_is_late,
+         tag_wraps, eviction_then_late, uncorrectable_leaves_at_once, fold_order_matters, random_rows_complete]
+
+passed = failed = 0
+for case in CASES:
+    if case():
+        passed += 1
+    else:
+        failed += 1
+        print(f"FAIL {case.__name__}")
+print(f"{passed} passed, {failed} failed")
+sys.exit(1 if failed else 0)
