@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading, for faults in ordinary operation, at limits, under errors and across mode changes, and against its budgets. Each finding below is given with its failing case, severity, the fix that the plan now contains, and the test or run that covers it. Test names are runs of the testbench `joiner_tb` (tb/runs.txt) unless another check is named. A second reading of the plan raised the cases C1 to C5.
+The plan was reviewed by reading, for faults in ordinary operation, at limits, under errors and across mode changes, and against its budgets. Each finding below is given with its failing case, severity, the fix that the plan now contains, and the test or run that covers it. Test names are runs of the testbench `joiner_tb` (the plusargs in design.json) unless another check is named. A second reading of the plan raised the cases C1 to C5.
 
 Findings
 --------
@@ -19,12 +19,12 @@ Findings
      - serious
      - Issuing any beat whose slot has no beat in the adder lets a second beat read the row while the first is still in the read stage, so the first beat's sum and mask bit are lost. The same rule forbids the bypass distance of four and allows a read on the edge that writes the same word.
      - A beat of an open row in flight enters stage 1 from the window exactly four cycles after its predecessor by the bypass. A read issues only when no operation of its slot is in flight, so no slot is read on the edge that writes it.
-     - pipeline model; `fold_order` (pairs 1 to 9 cycles apart)
+     - pipeline model; `fold` (pairs 1 to 9 cycles apart)
    * - R2
      - serious
      - Matching the bypass and the window on the slot alone folds a beat of chunk 133 into chunk 5, and a late beat bypasses an eviction in flight and sends a second copy of the row.
      - Every operation in flight carries its full sequence number and whether it keeps the slot open. The bypass serves only the same sequence number and an open predecessor. Eviction and displacement close the slot.
-     - message model; `slot_reuse`
+     - message model; `reuse`
    * - R3
      - serious
      - With `host_ready` low, the buffering between slices and host fills and the next finished row has nowhere to go.
@@ -44,7 +44,7 @@ Findings
      - serious
      - Configuration shadows in two domains lost writes made during or right after a `rst_n` reset, and a beat could be granted to a slice still in reset.
      - Configuration and status registers exist once, in the `clk` domain. The slave is closed during either reset, slices return credits only after their own reset, and `plane_ready` opens last.
-     - `reset_core`, `reset_axi`
+     - `reset`
    * - R7
      - serious
      - In the second revision a duplicate taken by the bypass is dropped only at its write, while the next beat already took its sum.
@@ -54,7 +54,7 @@ Findings
      - moderate
      - A beat arriving after its row completed or was evicted opened a new row, and a second partial copy left at the timeout.
      - Slots have open and closed states. A closed slot keeps its tag, and a beat with that tag is dropped as late.
-     - `slot_reuse`, `timeout`
+     - `reuse`, `timeout`
    * - R9
      - moderate
      - With `host_ready` low for longer than the timeout, rows whose missing beats the block itself held back timed out.
@@ -92,7 +92,7 @@ Second reading
      - serious
      - A read-path beat of slot B and a bypass beat of slot A need stage 1 on the same edge, and the read was chosen before the bypass beat reached the window.
      - When a bypass takes stage 1, the check stage, the read stage and the macros' output hold for that cycle.
-     - pipeline model; `fold_order`
+     - pipeline model; `fold`
    * - C2
      - moderate
      - During a host stall a slice with room kept ageing a row whose last beat sat behind a blocked plane head, so the row left partial.
@@ -102,7 +102,7 @@ Second reading
      - serious
      - Unordered reset stages could lose credits or count them twice, and the slave could accept a write while its registers were in reset.
      - The reset sequencer closes the ports first, stretches the internal resets until all stages overlap, and releases counters, slices and ports in that order.
-     - `reset_core`
+     - `reset`
    * - C4
      - serious
      - A two-bit error in the stored tag of an open row sent the row with an unknown sequence number, so the host fell back on the wrong chunk.
