@@ -1,0 +1,33 @@
+include = "signoff/joiner.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "aclk"]]
+patience = 4
+
+[files]
+synth = "build/joiner/synth.v"
+odb = "build/joiner/final.odb"
+gds = "build/joiner/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/joiner_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/joiner_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "joiner_slice"
+lef = "build/slice/views/joiner_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/views/joiner_slice_slow.lib", fast = "build/slice/views/joiner_slice_fast.lib", typical = "build/slice/views/joiner_slice_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched on the placed database"
