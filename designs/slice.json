@@ -59,7 +59,9 @@
       "+test=reuse",
       "+test=ecc",
       "+test=reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=ages",
+      "+test=contention"
     ]
   },
   "spec": "doc/interface.rst",

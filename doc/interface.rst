@@ -44,7 +44,7 @@ Scan chain bits are assigned as follows: bits 4s to 4s+3 are the four chains of 
 Slice ports
 -----------
 
-Every slice input except `out_ready` and `scan_en` is registered right behind its pin.
+Every slice input except `out_ready` and `scan_en` is registered within a few gate levels of its pin. `in_seq` passes one compare against the window's entries on its way into the window, and `in_valid` drives the entries' load enables.
 
 ================== ==== ===== ======================================================================
 port               dir  width meaning
@@ -63,7 +63,7 @@ out_seq            out  16    the row's sequence number
 out_missing        out  4     planes not folded into the row
 out_error          out  1     uncorrectable check error in the row
 out_ready          in   1     the row is taken
-cfg_enable         in   1     issue enable (beats still enter the window)
+cfg_enable         in   1     issue enable for reads, evictions and the bypass (beats still enter the window)
 cfg_timeout_limit  in   4     timeout in ticks, 0 disables
 cfg_timeout_scale  in   2     a tick is 2^(6+scale) enabled cycles
 cfg_inject         in   4     error injection on every write-back, see INJECT
@@ -76,7 +76,7 @@ scan_in            in   4     scan chain inputs
 scan_out           out  4     scan chain outputs
 ================== ==== ===== ======================================================================
 
-A slice accepts a beat on every edge where `in_valid` is high. The sender must hold a credit for it: credits start at zero, the slice returns 8 pulses on `in_credit` after its reset ends, and one more for each window entry it frees.
+A slice accepts a beat on every edge where `in_valid` is high. The sender must hold a credit for it: credits start at zero, the slice returns 8 pulses on `in_credit` after its reset ends, and one more for each window entry it frees. The pulse for a freed entry takes precedence, so the eight initial credits can take more than eight cycles. A status pulse is raised one cycle after the check stage decides the operation that causes it.
 
 Registers
 ---------

@@ -85,6 +85,8 @@ The slice keeps a row buffer for each of its 128 slots in five `fakeregfile_128x
 
 A bypass and a read can both issue in one cycle. Because the bypass takes stage 1, the operation in the check stage, if there is one, holds for that cycle, and the read stage and the macros' output hold with it (the macros keep their read data while their read enable is low). The check stage holds even when its operation is a drop, so at most one window entry is freed in a cycle. The read stage holds whenever the check stage holds, even when it is empty, and no new read issues in that cycle.
 
+When `cfg_enable` is low, no read, eviction or bypass issues. The bypass sees the enable one cycle later than the read does, because its select is registered.
+
 The bypass, the read and the scan are decided from the state before the edge. An operation in stage 4 that writes back on an edge still counts as in flight for a read decided for that edge. The scan keeps the slot that it has chosen in a one-entry eviction register and chooses no other slot until that eviction has issued.
 
 **Check.** The row and side word that a read returns are corrected (SEC-DED, a (72,64) code for each data word and a (19,13) code for the tag and mask) and registered together with the operation. Then, from the slot's state and the tags, the operation is decided as in the table below, and its operands are registered in stage 1.
@@ -133,7 +135,7 @@ The output buffer holds 4 rows. The hold is a register loaded from the buffer's 
 Timeout
 ~~~~~~~
 
-A slot's age counts ticks from the cycle in which it was opened, up to 15. A tick is 2^(6+scale) cycles in which the age enable is asserted (scale from the TIMEOUT register, so 64 to 512 cycles). A slot whose age has reached the limit (1 to 15, 0 disables the timeout) is evicted. A scan visits every slot at least once every 128 cycles, and evicts an aged open slot when no operation of it is in flight and no beat of it is in the window. The eviction then waits for the read port like a beat.
+A slot's age counts ticks from the cycle in which it was opened, up to 15. A tick is 2^(6+scale) cycles in which the age enable is asserted (scale from the TIMEOUT register, so 64 to 512 cycles). A slot whose age has reached the limit (1 to 15, 0 disables the timeout) is evicted. A scan visits every slot at least once every 128 cycles, and evicts an aged open slot when no operation of it is in flight and no beat of it is in the window. The scan is pipelined by one cycle. A slot that is written on the scan's edge, or that the scan visits while the eviction register is still full, is passed over until the next visit, so an aged slot is evicted within two passes (256 cycles) plus the wait for the read port. The tick counter keeps counting when the scale changes, so the first tick after a change of scale can come up to 512 enabled cycles later. The eviction then waits for the read port like a beat.
 
 The age enable comes from the top, registered. It is deasserted while any slice has a row that the egress cannot take (`out_valid` high and `out_ready` low), or any plane's head beat waits for a credit. A stall that the block itself causes therefore stops every slot's age, and a row whose missing beat is held anywhere inside the block does not time out.
 
@@ -150,7 +152,9 @@ The fold order is the order in which the slice issues the beats of a slot, which
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A lone beat takes 12 cycles from acceptance to the host output register. A beat accepted d cycles after its row predecessor, with 1 <= d <= 6, waits for the predecessor's bypass slot and leaves at 16 - d cycles, so the worst case without contention is 15 cycles (d = 1), one in hand against the budget of 16. From d = 7 on, the predecessor's write has landed and the beat takes the read path in 12 cycles. Contention means another beat waiting ahead at the crossbar, the window or the egress, or a row predecessor that itself waited. With `LANES` = 4 a beat spends two cycles in the lanes, which adds one cycle.
+A lone beat takes 12 cycles from acceptance to the host output register. A beat accepted d cycles after its row predecessor, with 1 <= d <= 6, waits for the predecessor's bypass slot and leaves at 16 - d cycles, so the worst case without contention is 15 cycles (d = 1), one in hand against the budget of 16. From d = 7 on, the predecessor's write has landed and the beat takes the read path in 12 cycles. Contention means another beat waiting ahead at the crossbar, the window or the egress, or a row predecessor that itself waited.
+
+With `LANES` = 4 each operation takes the lanes for two cycles, first the low half of the row and then the high half, so a lone beat takes 13 cycles, a slice issues at most one operation every other cycle, and the bypass comes five cycles after the predecessor instead of four. Stage 1 is reserved for a bypass when stage 3 holds an operation that keeps its slot open and a beat of its sequence number is waiting. A beat that reaches the window on the edge of the reservation misses the bypass and reads the row after the write-back.
 
 Each slice folds one beat per cycle, the block takes four plane beats per cycle when they fall in different slices, and the egress returns one row per cycle: 256 bits at 900 MHz is 230.4 Gb/s against the planes' 200 Gb/s.
 

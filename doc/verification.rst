@@ -3,7 +3,7 @@ Joiner verification
 
 The testbench `joiner_tb` (tb/joiner_tb.sv) checks the top `joiner` at its ports only. It drives the four plane ports, the host port and the AXI4-Lite slave, and it compares every row that leaves with a scoreboard built from the beats that the plane ports accepted. It has its own FP32 adder, written from IEEE 754 binary32 addition with round to nearest even, subnormals kept and every NaN result returned as 0x7FC00000. The adder was compared with the host's float32 addition on 200,000 operand pairs (special values, near cancellations, subnormals and random patterns) before the bench used it.
 
-Each run is one entry of the bench's plusargs in design.json. The clock `clk` runs at `+period_ns` and `aclk` at twice that period, with every rising edge of `aclk` on a rising edge of `clk`. Both resets are held low for the first 24 cycles, and no output is judged before they are released. A watchdog ends a run that passes 30,000 cycles.
+Each run is one entry of the bench's plusargs in design.json. The clock `clk` runs at `+period_ns` and `aclk` at twice that period, with every rising edge of `aclk` on a rising edge of `clk`. Both resets are held low for the first 24 cycles, and no output is judged before they are released. A watchdog ends a run that passes 30,000 cycles. Each run starts its sequence numbers at its own point of the 16-bit range, so that over all runs every tag bit is seen both set and clear, and three runs (backpressure with seed 2, reuse and ages) wrap from 0xFFFF to 0.
 
 Stimulus and scoreboard
 -----------------------
@@ -34,36 +34,52 @@ A reset of `rst_n` empties the block, so the beats still queued are dropped once
 Runs
 ----
 
-================================ ======================================================================= ==========================================================================
-run                              drives                                                                  checks
-================================ ======================================================================= ==========================================================================
-`+test=workload`                 300 chunks, every plane offering a beat each cycle, plane p sending the every row, and FIGURE egress_gbps from the rows taken in 1800 cycles
-                                 rows of a chunk rotated by 2p, `host_ready` high
-`+test=latency`                  40 uncontended rows, beats 8 cycles apart and the last two 1 to 9       every row in acceptance order, the latency of each row against the plan
-                                 cycles apart                                                            (12 cycles, or 16 - d for d = 1 to 6), and FIGURE latency_cycles
-`+test=fold`                     54 rows of rounding cases (ties, cancellation, subnormals, overflow,    every word in acceptance order, and the bypass against a read of another
-                                 infinities, NaN, -0.0) with gaps of 0 to 9 cycles, then 12 cases of two slot of the same slice
-                                 slots in one slice
-`+test=backpressure +seed=N`     the workload with `host_ready` low for 700 cycles and then toggling,    every row once, `host_valid` and its row held while `host_ready` is low
-                                 then 100 chunks in random row order with gaps, through toggling, long
-                                 low, random and high phases (2% special values)
-`+test=timeout`                  rows with one to three planes under TIMEOUT 0x01, their missing beats   partial rows with the exact missing planes, late counts, no partial row
-                                 afterwards, the workload with `host_ready` low for 900 cycles under     after the stalls, no eviction while the timeout is disabled
-                                 0x02, the blocked-head stall below, TIMEOUT 0 for 700 cycles
-`+test=reuse`                    chunks 128 apart in every slot, displacement of two-plane rows by a     displaced rows leave with planes 2 and 3 missing, older beats are late,
-                                 newer tag, older tags on closed slots, 32 rows whose last beat races    each raced row leaves once, complete or without its last plane
-                                 the eviction (TIMEOUT 0x01)
-`+test=ecc`                      INJECT one-bit and two-bit errors in a data word and in the tag, beats  corrected and uncorrected counts, STATUS, `host_error` and `host_seq` of
-                                 12 cycles apart so every fold reads its row                             broken rows, other slices unaffected
-`+test=reset`                    `rst_n` alone for 20 cycles and for one cycle, `aresetn` alone for 3    see below
-                                 `aclk` cycles, all in mid-traffic
-`+test=registers`                every register and six unmapped addresses, strobes, W1C, a write and a  reset values, field widths, read-only registers, write before read, STATUS
-                                 read offered together, late and timeout events, CONTROL                 against its clear, four late events in one cycle, issue enable
-================================ ======================================================================= ==========================================================================
+============================ ====================================================================== ======================================================================
+run                          drives                                                                 checks
+============================ ====================================================================== ======================================================================
+`+test=workload`             300 chunks, every plane offering a beat each cycle, plane p sending    every row, and FIGURE egress_gbps from the rows taken in 1800 cycles
+                             the rows of a chunk rotated by 2p, `host_ready` high
+`+test=latency`              40 uncontended rows, beats 8 cycles apart and the last two 1 to 9      every row in acceptance order, the latency of each row against the
+                             cycles apart                                                           plan (12 cycles, or 16 - d for d = 1 to 6), and FIGURE latency_cycles
+`+test=fold`                 54 rows of rounding cases (ties, cancellation, subnormals, overflow,   every word in acceptance order, and the bypass against a read of
+                             infinities, NaN, -0.0) with gaps of 0 to 9 cycles, then 12 cases of    another slot of the same slice
+                             two slots in one slice, run in all eight slices
+`+test=backpressure +seed=N` the workload with `host_ready` low for 700 cycles and then toggling,   every row once, `host_valid` and its row held while `host_ready` is
+                             then 100 chunks in random row order with gaps, through toggling, long  low
+                             low, random and high phases (2% special values)
+`+test=timeout`              rows with one to three planes under TIMEOUT 0x01, their missing beats  partial rows with the exact missing planes, late counts, no partial
+                             afterwards, the workload with `host_ready` low for 900 cycles under    row after the stalls, no eviction while the timeout is disabled
+                             0x02, the blocked-head stall below, TIMEOUT 0 for 700 cycles
+`+test=reuse`                chunks 128 apart in every slot, displacement of two-plane rows by a    displaced rows leave with planes 2 and 3 missing, older beats are
+                             newer tag, older tags on closed slots, 32 rows whose last beat races   late, each raced row leaves once, complete or without its last plane
+                             the eviction (TIMEOUT 0x01)
+`+test=ecc`                  INJECT one-bit and two-bit errors in data word 0 and in the tag, in    corrected and uncorrected counts, STATUS, `host_error` and `host_seq`
+                             every slice, with random tags and beats 12 cycles apart so every fold  of broken rows, unselected slices unaffected, every beat opens,
+                             reads its row, then closed and open slots against beats of newer,      displaces, folds or is late as its tag decides
+                             equal and older tags, once through the copy of the tag and once
+                             through the stored tag
+`+test=reset`                `rst_n` alone for 20 cycles and for one cycle, `aresetn` alone for 3   see below, and the credits of every slice
+                             `aclk` cycles, all in mid-traffic, then every slice disabled against
+                             12 beats from one plane
+`+test=registers`            every register and six unmapped addresses, strobes, W1C, a write and a reset values, field widths, read-only registers, write before read,
+                             read offered together, late and timeout events, CONTROL                STATUS against its clear, four late events in one cycle, issue enable
+`+test=ages`                 a partial row in every slot of every slice (1,152 rows under limit 12, the time at which every partial row leaves, its missing planes and
+                             scale 0), its two beats 520 cycles apart and one word -0.0, then the   data, and that no closed slot opens again for a beat of its own tag
+                             missing beats, then limits 15, 4, 2 and 1 under scales 0 to 3
+`+test=contention`           the four planes sending 16 beats each to one slice at a time, for      round robin at the crossbar, no eviction of a slot with a beat in the
+                             every slice, then eight aged rows in every slice whose last beats wait window, window order
+                             in the disabled window
+============================ ====================================================================== ======================================================================
 
 The reset run checks the following. A read accepted on the last edge before `rst_n` is seen low returns the old TIMEOUT. A write held through the reset is accepted when the slave reopens and takes effect, while TIMEOUT, CONTROL, STATUS and LATE_COUNT return to their reset values. The first beat after the reset is accepted on the edge on which the ports reopen. After `aresetn` alone the pending read response is dropped, a read held through it is accepted within two `aclk` cycles of its release, and the configuration and counters are unchanged. After a single cycle of `rst_n` low the block must accept 1,140 of the 1,200 beats offered in 300 cycles.
 
 The STATUS check in the registers run sweeps a late beat over 17 consecutive edges around a STATUS read and then around a W1C clear of the late bit, so the event lands on both `clk` phases of an `aclk` cycle. A read samples the register as it stands after the edge that follows its acceptance, and a clear acts on that same edge (Joiner interface, section AXI4-Lite transfers). The last offset that a read still sees must therefore equal the first offset that survives the clear, and both sequences must be monotonic.
+
+The ages run bounds the time at which each partial row reaches the host. With a limit of L ticks of T cycles, counted from the acceptance of the row's first beat, the row may not be shown before (L - 1) T cycles, because the first tick can follow the opening at once, and must be shown by L T + 304 cycles. The allowance is two passes of the 128-cycle scan and 48 cycles for the opening write and the eviction's path to the host. Two passes are needed because the scan chooses no slot while its eviction register is full, so a slot visited right after an aged neighbour waits for the next pass (rows in consecutive slots were seen to leave 129 cycles apart). The second beat of each row comes 520 cycles after the first, so an age restarted by the fold would move the row past the upper bound. Limit 12 is used because every age bit stuck at either value then either never reaches the limit or reaches it early. The slices start their slot order 16 slots apart, so the eight scans do not evict at the same time and stall the egress, which would stop the ages.
+
+A TIMEOUT write that lowers the scale takes effect only once the tick counter has run past the old tick length, which can take up to 512 cycles. The runs therefore open no timed row within 512 cycles of such a write, and the ages run sets its other limits in rising scale.
+
+The contention run checks round robin at the crossbar by counting the accepted beats of each plane while all four offer beats for the same slice. A plane is granted once in every four grants and its port holds at most two beats beyond its grants, so the counts may differ by at most 3. It then fills every window with the last beats of eight aged rows while CONTROL disables the slices for 600 cycles (limit 3, scale 0). No row may leave while disabled, every row must leave complete, and the rows of a slice must leave in the order in which their last beats entered the window. At the end of the reset run every slice is disabled in turn against 12 beats from one plane, and the plane port must take exactly 10 of them, one for each of the eight credits and two in its skid buffer.
 
 Review findings
 ---------------
@@ -94,12 +110,18 @@ Faults seen to fail
 
 The checks were run against the RTL wrapped in a module that corrupts its outputs on request. Each of these faults failed at least one run: one flipped bit of `host_data`, a row offered twice, a row dropped, a wrong `host_missing` bit, a spurious `host_error`, an error response on writes, a wrong LATE_COUNT, `plane_ready` high during reset, a bubble before every row (latency one cycle late), `plane_ready` low one cycle in eight, and STATUS bit 3 read as 0. The bubble passes the workload run and shows only in the egress figure.
 
+The runs were also judged by mutation of the RTL (signoff, check mutants), at the top and at the slice level. The mutants that no run catches are listed under Not checked.
+
 Not checked
 -----------
 
-* Credits are not visible at the ports. A lost credit shows only once a slice has fewer than six, so the throughput check after the short reset cannot see the loss of one or two.
+* Credits are counted only at the end of the reset run. The reset sequence releases the plane ports four cycles after the slices, so no window entry is freed while a slice is still returning its eight initial credits, and the rule that such a free adds one credit is never exercised.
 * Under contention the fold order is accepted when any order fits, so a slice that folds contended beats against the rule of the plan is not caught.
 * A duplicate beat (a plane sending one row twice) is outside the port contract and is never sent, so the rule that it folds twice is not checked.
 * An older beat against an open row with an uncorrectable error is not sent, and TIMEOUT_COUNT is only bounded where rows leave with `host_error`.
 * A write accepted just before `rst_n` reaches its register before the reset, but the reset then clears it, so the order is not observable and is not checked.
 * The latency and throughput figures are taken at the nominal period only, and the scan ports are held at 0.
+* INJECT reaches only bits 5 and 6 of data word 0 and bits 0 and 1 of the stored tag, so the correction of any other bit of a data word or of the side word is never used.
+* The read stage holding while a bypass takes stage 1 is driven in every slice (fold run), but a read stage that reloads instead of holding is not caught.
+* The window order of beats of different slots is checked only for windows filled while empty, so an entry that is allocated after an older entry with a higher index is not checked against it.
+* The first tick after a TIMEOUT write that lowers the scale is not bounded.

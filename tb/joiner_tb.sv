@@ -285,8 +285,9 @@ module joiner_tb;
   int    first_accept_after_reset = -1;
   int    permutations [24][4];
 
+  // sequence numbers wrap at 16 bits, so a run may start anywhere in the range
   function automatic int row_key(int seq, int row);
-    return seq * 8 + row;
+    return (seq & 16'hFFFF) * 8 + row;
   endfunction
 
   function automatic void build_permutations();
@@ -306,7 +307,7 @@ module joiner_tb;
     row_t entry;
     if (rows.exists(key))
       return;
-    entry.seq = seq;
+    entry.seq = seq & 16'hFFFF;
     entry.row = row;
     entry.epoch = epoch;
     entry.accepted = '0;
@@ -1149,23 +1150,26 @@ module joiner_tb;
       end
     drain();
 
-    // a beat of another slot of the slice sits at the check stage when the bypass is due
+    // a beat of another slot of the slice sits at the check stage when the bypass is due, in every
+    // slice, with the slices one edge apart so that no two beats meet at the crossbar
     for (int rb = 1; rb <= 6; rb++)
       for (int variant = 0; variant < 2; variant++) begin
         int sa = rb + 1 + variant;
-        int row = (rb + variant) % 8;
         int seq_a = take_seq();
         int seq_b = take_seq();
         int start = cycle + 4;
-        send(0, seq_a, row, start);
-        send(1, seq_b, row, start + rb);
-        send(2, seq_a, row, start + sa);
-        send(1, seq_a, row, start + 20);
-        send(3, seq_a, row, start + 28);
-        send(0, seq_b, row, start + 24);
-        send(2, seq_b, row, start + 32);
-        send(3, seq_b, row, start + 40);
-        wait_until(start + 44);
+        for (int row = 0; row < 8; row++) begin
+          int at = start + row;
+          send(0, seq_a, row, at);
+          send(1, seq_b, row, at + rb);
+          send(2, seq_a, row, at + sa);
+          send(1, seq_a, row, at + 20);
+          send(3, seq_a, row, at + 28);
+          send(0, seq_b, row, at + 24);
+          send(2, seq_b, row, at + 32);
+          send(3, seq_b, row, at + 40);
+        end
+        wait_until(start + 52);
       end
     drain();
   endtask
@@ -1277,6 +1281,122 @@ module joiner_tb;
     axil_write(TIMEOUT_ADDR, 32'h38);
   endtask
 
+  // eviction time of a partial row
+  // the bound counts the limit from the first beat and adds two scans of 128 cycles and the
+  // eviction's own path to the host, because a slot that the scan visits while the eviction
+  // register still holds the slot chosen just before it waits for the next pass
+  localparam int EVICTION_SLACK = 2 * 128 + 48;
+  int eviction_fastest = 1 << 30;
+  int eviction_slowest = -1;
+
+  function automatic int first_edge(int key);
+    int first = -1;
+    for (int p = 0; p < planes; p++)
+      if (rows[key].accepted[p] && (first < 0 || rows[key].edges[p] < first))
+        first = rows[key].edges[p];
+    return first;
+  endfunction
+
+  function automatic void check_eviction_time(int seq, int row, int limit, int scale);
+    int key = row_key(seq, row);
+    int tick = 64 << scale;
+    int waited;
+    int extra;
+    if (rows[key].left == 0 || rows[key].left_missing == 0 || rows[key].shown_edge < 0) begin
+      fail($sformatf("row seq %0d row %0d did not leave partial under limit %0d, scale %0d", seq & 16'hFFFF, row,
+                     limit, scale));
+      return;
+    end
+    waited = rows[key].shown_edge - first_edge(key);
+    extra = waited - (limit - 1) * tick;
+    if (extra < eviction_fastest)
+      eviction_fastest = extra;
+    if (extra > eviction_slowest)
+      eviction_slowest = extra;
+    if (waited < (limit - 1) * tick || waited > limit * tick + EVICTION_SLACK)
+      fail($sformatf("row seq %0d row %0d left %0d cycles after its first beat, limit %0d and scale %0d allow %0d to %0d",
+                     seq & 16'hFFFF, row, waited, limit, scale, (limit - 1) * tick, limit * tick + EVICTION_SLACK));
+  endfunction
+
+  // a few partial rows in every slice under one limit and scale
+  task automatic timed_partial_rows(int limit, int scale, int per_slice);
+    int first = take_seq(per_slice);
+    int start;
+    axil_write(TIMEOUT_ADDR, 32'(scale << 4 | limit));
+    start = cycle + 4;
+    for (int k = 0; k < per_slice; k++)
+      for (int r = 0; r < 8; r++) begin
+        logic [3:0] present = 4'b0111 << ((k + r) % 2);
+        allow_missing(first + k, r, ~present);
+        complete_row(first + k, r, present, start + 5 * k + 11 * r);
+      end
+    drain(limit * (64 << scale) + 600);
+    for (int k = 0; k < per_slice; k++)
+      for (int r = 0; r < 8; r++)
+        check_eviction_time(first + k, r, limit, scale);
+  endtask
+
+  // every slot of every slice times out
+  task automatic test_ages();
+    int first;
+    int start;
+    int limit = 12;
+    int spread = 520;
+    int seqs [144][8];
+
+    // slices start their slot order 16 slots apart, so the scans of the eight slices do not
+    // evict at the same time and hold the egress, which would stop the ages
+    // a lower scale takes effect once the tick counter has run past the old tick length, which
+    // can take up to 512 cycles, so no timed row opens before then
+    axil_write(TIMEOUT_ADDR, 32'(limit));
+    wait_cycles(512);
+    first = take_seq(256);
+    start = cycle + 8;
+    for (int k = 0; k < 144; k++)
+      for (int r = 0; r < 8; r++) begin
+        int           slot = (k + 16 * r) % 128;
+        int           seq = first + slot + ((k >= 128) ? 128 : 0);
+        int           at = start + 16 * k + 2 * r;
+        int           plane_a = (k + r) % 4;
+        int           plane_b = (plane_a + 1 + k % 3) % 4;
+        int           zero_word = (k + 3 * r) % 8;
+        logic [255:0] data_a = random_row();
+        logic [255:0] data_b = random_row();
+        data_a[32 * zero_word +: 32] = NEGATIVE_ZERO;
+        data_b[32 * zero_word +: 32] = NEGATIVE_ZERO;
+        seqs[k][r] = seq;
+        plan_row(seq, r, ~(4'(1 << plane_a) | 4'(1 << plane_b)));
+        send_data(plane_a, seq, r, data_a, at);
+        send_data(plane_b, seq, r, data_b, at + spread);
+      end
+    drain(4500);
+    for (int k = 0; k < 144; k++)
+      for (int r = 0; r < 8; r++)
+        check_eviction_time(seqs[k][r], r, limit, 0);
+    $display("ages: %0d rows, eviction %0d to %0d cycles after the limit minus one tick", 144 * 8,
+             eviction_fastest, eviction_slowest);
+
+    // the missing beats find their slots closed, and a slot that opened again would time out
+    axil_write(TIMEOUT_ADDR, 32'h01);
+    start = cycle + 4;
+    for (int k = 0; k < 144; k++)
+      for (int r = 0; r < 8; r++)
+        complete_row(seqs[k][r], r, rows[row_key(seqs[k][r], r)].may_miss, start + k);
+    drain(2000);
+    wait_cycles(400);
+
+    // other limits and scales, in rising scale
+    eviction_fastest = 1 << 30;
+    eviction_slowest = -1;
+    timed_partial_rows(15, 0, 1);
+    timed_partial_rows(4, 1, 2);
+    timed_partial_rows(2, 2, 2);
+    timed_partial_rows(1, 3, 1);
+    $display("ages: other scales, eviction %0d to %0d cycles after the limit minus one tick", eviction_fastest,
+             eviction_slowest);
+    axil_write(TIMEOUT_ADDR, 32'h38);
+  endtask
+
   // slot reuse, displacement and late beats
   task automatic test_reuse();
     int base = take_seq(700);
@@ -1344,22 +1464,106 @@ module joiner_tb;
   endtask
 
   // ecc error injection
-  task automatic ecc_rows(int slice, int count, int start);
+  // every row of the ecc run takes a slot that no earlier row used, so its first beat finds the
+  // slot empty and reads nothing that is checked, and its tag is drawn at random
+  int ecc_slot = 0;
+
+  function automatic int fresh_seq();
+    int seq = $urandom_range(0, 511) * 128 + ecc_slot;
+    if (ecc_slot == 127)
+      fail("the ecc run ran out of fresh slots");
+    ecc_slot++;
+    return seq;
+  endfunction
+
+  function automatic int newer_tag(int tag, int stored);
+    int difference = (tag - stored) & 511;
+    return difference >= 1 && difference <= 255;
+  endfunction
+
+  // four beats 12 cycles apart in every slice, so every fold reads its row
+  task automatic ecc_rows(int count, int start);
     for (int k = 0; k < count; k++) begin
-      int seq = take_seq();
-      for (int i = 0; i < 4; i++)
-        send((k + i) % 4, seq, slice, start + 3 * k + 12 * i);
+      int seq = fresh_seq();
+      for (int r = 0; r < 8; r++)
+        for (int i = 0; i < 4; i++)
+          send((k + i + r) % 4, seq, r, start + 3 * k + r + 12 * i);
     end
   endtask
 
-  task automatic ecc_broken_rows(int slice, int count, logic [7:0] word_mask, int start);
+  task automatic ecc_broken_rows(int count, logic [7:0] word_mask, int start);
     for (int k = 0; k < count; k++) begin
-      int seq = take_seq();
-      plan_row(seq, slice, 4'b1100, 1'b1, 1, word_mask);
-      send(0, seq, slice, start + 3 * k);
-      send(1, seq, slice, start + 3 * k + 12);
-      send(2, seq, slice, start + 3 * k + 40);
-      send(3, seq, slice, start + 3 * k + 50);
+      int seq = fresh_seq();
+      for (int r = 0; r < 8; r++) begin
+        plan_row(seq, r, 4'b1100, 1'b1, 1, word_mask);
+        send(0, seq, r, start + 3 * k + r);
+        send(1, seq, r, start + 3 * k + r + 12);
+        send(2, seq, r, start + 3 * k + r + 40);
+        send(3, seq, r, start + 3 * k + r + 50);
+      end
+    end
+  endtask
+
+  // a closed slot against a beat of a newer, equal or older tag, decided by the copy of the tag
+  // when INJECT breaks the stored one
+  int tag_steps [9] = '{0, 1, 127, 128, 255, 256, 257, 383, 511};
+
+  task automatic copy_compare_sweep(int count, int start);
+    for (int j = 0; j < count; j++) begin
+      int slot_seq = fresh_seq();
+      for (int r = 0; r < 8; r++) begin
+        int step = (j < 2) ? tag_steps[(j * 8 + r) % 9] : $urandom_range(0, 511);
+        int tag = slot_seq >> 7;
+        int later_tag = (tag + step) & 511;
+        int seq_a = slot_seq;
+        int seq_c = later_tag * 128 + (slot_seq & 127);
+        int at = start + 4 * j + r;
+        plan_row(seq_a, r, 4'b1100, 1'b1, 1);
+        send(0, seq_a, r, at);
+        send(1, seq_a, r, at + 14);
+        if (step != 0) begin
+          if (newer_tag(later_tag, tag))
+            plan_row(seq_c, r, 4'b0011, 1'b1, 1);
+          else
+            plan_row(seq_c, r, '0, 1'b0);
+        end
+        send(2, seq_c, r, at + 28);
+        send(3, seq_c, r, at + 42);
+      end
+    end
+  endtask
+
+  // the same compares on the stored tag, against closed rows (even j) and open rows (odd j)
+  task automatic tag_compare_sweep(int count, int start);
+    for (int j = 0; j < count; j++) begin
+      int slot_seq = fresh_seq();
+      for (int r = 0; r < 8; r++) begin
+        int step = (j < 2) ? tag_steps[1 + (j * 8 + r) % 8] : $urandom_range(1, 511);
+        int tag = slot_seq >> 7;
+        int later_tag = (tag + step) & 511;
+        int seq_a = slot_seq;
+        int seq_c = later_tag * 128 + (slot_seq & 127);
+        int at = start + 4 * j + r;
+        bit newer = newer_tag(later_tag, tag);
+        if (!newer)
+          plan_row(seq_c, r, '0, 1'b0);
+        if (j % 2 == 0) begin
+          complete_row(seq_a, r, 4'b1111, at);
+          send(2, seq_c, r, at + 40);
+          complete_row(seq_c, r, 4'b1011, at + 55);
+        end else begin
+          complete_row(seq_a, r, 4'b0011, at);
+          send(2, seq_c, r, at + 30);
+          if (newer) begin
+            plan_row(seq_a, r, 4'b1100);
+            complete_row(seq_c, r, 4'b1011, at + 45);
+            complete_row(seq_a, r, 4'b1100, at + 60);
+          end else begin
+            complete_row(seq_a, r, 4'b1100, at + 45);
+            complete_row(seq_c, r, 4'b1011, at + 60);
+          end
+        end
+      end
     end
   endtask
 
@@ -1368,53 +1572,62 @@ module joiner_tb;
     int seq_b;
     int start;
 
-    // one-bit data error: three corrected reads per row in the selected slice only
-    axil_write(INJECT_ADDR, 32'h0000_0401);
-    wait_cycles(8);
-    start = cycle + 4;
-    ecc_rows(2, 4, start);
-    ecc_rows(6, 2, start + 1);
-    ecc_rows(0, 2, start + 2);
-    drain();
-    expect_corrected += 12;
-    axil_write(INJECT_ADDR, 32'h0);
-    expect_register(CORRECTED_ADDR, expect_corrected, "one-bit data error");
+    // one-bit data error: three corrected reads per row, in the selected slices only
+    for (int half = 0; half < 2; half++) begin
+      axil_write(INJECT_ADDR, (half == 0) ? 32'h0000_5501 : 32'h0000_AA01);
+      wait_cycles(8);
+      ecc_rows(2, cycle + 4);
+      drain();
+      expect_corrected += 3 * 2 * 4;
+      axil_write(INJECT_ADDR, 32'h0);
+      expect_register(CORRECTED_ADDR, expect_corrected, "one-bit data error");
+    end
 
     // one-bit tag error
-    axil_write(INJECT_ADDR, 32'h0000_0404);
-    wait_cycles(8);
-    start = cycle + 4;
-    ecc_rows(2, 4, start);
-    ecc_rows(5, 2, start + 1);
-    drain();
-    expect_corrected += 12;
-    axil_write(INJECT_ADDR, 32'h0);
-    expect_register(CORRECTED_ADDR, expect_corrected, "one-bit tag error");
+    for (int half = 0; half < 2; half++) begin
+      axil_write(INJECT_ADDR, (half == 0) ? 32'h0000_0F04 : 32'h0000_F004);
+      wait_cycles(8);
+      ecc_rows(2, cycle + 4);
+      drain();
+      expect_corrected += 3 * 2 * 4;
+      axil_write(INJECT_ADDR, 32'h0);
+      expect_register(CORRECTED_ADDR, expect_corrected, "one-bit tag error");
+    end
 
     // two-bit data error: the row leaves with host_error after the second beat, the rest are late
-    axil_write(INJECT_ADDR, 32'h0000_0802);
+    axil_write(INJECT_ADDR, 32'h0000_FF02);
     wait_cycles(8);
-    ecc_broken_rows(3, 2, 8'hFE, cycle + 4);
+    ecc_broken_rows(1, 8'hFE, cycle + 4);
     drain();
-    expect_uncorrected += 2;
+    expect_uncorrected += 8;
     axil_write(INJECT_ADDR, 32'h0);
     expect_register(UNCORRECTED_ADDR, expect_uncorrected, "two-bit data error");
 
     // two-bit tag error: the copy names the row, and the late beats find the closed slot broken too
-    axil_write(INJECT_ADDR, 32'h0000_1008);
+    axil_write(INJECT_ADDR, 32'h0000_FF08);
     wait_cycles(8);
-    ecc_broken_rows(4, 2, 8'hFF, cycle + 4);
+    ecc_broken_rows(2, 8'hFF, cycle + 4);
     drain();
-    expect_uncorrected += 6;
-    axil_write(INJECT_ADDR, 32'h0);
+    expect_uncorrected += 3 * 2 * 8;
     expect_register(UNCORRECTED_ADDR, expect_uncorrected, "two-bit tag error");
+
+    // newer, equal and older tags against the copy, where every beat but the first reads a broken tag
+    copy_compare_sweep(6, cycle + 4);
+    drain();
+    expect_uncorrected += 3 * 6 * 8;
+    axil_write(INJECT_ADDR, 32'h0);
+    expect_register(UNCORRECTED_ADDR, expect_uncorrected, "tags compared with the copy");
+
+    // the same compares on the stored tag
+    tag_compare_sweep(8, cycle + 4);
+    drain();
 
     // a two-bit tag error in open rows that then time out
     axil_write(TIMEOUT_ADDR, 32'h01);
     axil_write(INJECT_ADDR, 32'h0000_2008);
     wait_cycles(8);
-    seq_a = take_seq();
-    seq_b = take_seq();
+    seq_a = fresh_seq();
+    seq_b = fresh_seq();
     plan_row(seq_a, 5, '0, 1'b1, 1);
     plan_row(seq_b, 5, '0, 1'b1, 1);
     start = cycle + 4;
@@ -1427,6 +1640,114 @@ module joiner_tb;
       fail("rows evicted with a broken tag left with the wrong missing planes");
     axil_write(INJECT_ADDR, 32'h0);
     axil_write(TIMEOUT_ADDR, 32'h38);
+  endtask
+
+  // crossbar, window and credits under contention
+  task automatic test_contention();
+    int first;
+    int start;
+    int edges [4][$];
+    int next [4];
+    int last_edge = 0;
+    int widest = 0;
+    int order [8];
+
+    // round robin: the four planes offer their beats to one slice at a time
+    first = take_seq(16);
+    start = cycle + 4;
+    for (int r = 0; r < 8; r++)
+      for (int k = 0; k < 16; k++)
+        for (int p = 0; p < 4; p++)
+          send(p, first + (k + 4 * p) % 16, r, start);
+    drain();
+    for (int r = 0; r < 8; r++)
+      for (int k = 0; k < 16; k++)
+        for (int p = 0; p < 4; p++)
+          edges[p].push_back(rows[row_key(first + k, r)].edges[p]);
+    for (int p = 0; p < 4; p++) begin
+      edges[p].sort();
+      next[p] = 0;
+      if (edges[p][$] > last_edge)
+        last_edge = edges[p][$];
+    end
+    // a plane is granted once in every four grants, and its port holds at most two beats more
+    for (int t = start; t <= last_edge; t++) begin
+      int fewest = 1 << 30;
+      int most = 0;
+      for (int p = 0; p < 4; p++) begin
+        while (next[p] < edges[p].size() && edges[p][next[p]] <= t)
+          next[p]++;
+        fewest = (next[p] < fewest) ? next[p] : fewest;
+        most = (next[p] > most) ? next[p] : most;
+      end
+      if (most - fewest > widest)
+        widest = most - fewest;
+    end
+    $display("round robin: accepted beats of the four planes differ by at most %0d", widest);
+    if (widest > 3)
+      fail($sformatf("round robin: one plane was accepted %0d beats ahead of another", widest));
+
+    // beats in the window keep their aged slots from eviction while the slices are disabled, and
+    // leave in the order in which they entered the window once the slices are enabled again
+    axil_write(TIMEOUT_ADDR, 32'h03);
+    wait_cycles(512);
+    first = take_seq(8);
+    start = cycle + 4;
+    for (int j = 0; j < 8; j++)
+      for (int r = 0; r < 8; r++)
+        complete_row(first + j, r, ~4'(1 << (r / 2)), start + j);
+    wait_until(start + 50);
+    axil_write(CONTROL_ADDR, 32'h00);
+    wait_cycles(4);
+    start = cycle;
+    for (int j = 0; j < 8; j++)
+      for (int r = 0; r < 8; r++)
+        complete_row(first + (j + 3 * r) % 8, r, 4'(1 << (r / 2)), start + 2 * j + r % 2);
+    wait_until(start + 600);
+    for (int j = 0; j < 8; j++)
+      for (int r = 0; r < 8; r++)
+        if (rows[row_key(first + j, r)].left != 0)
+          fail($sformatf("row seq %0d row %0d left while its slice was disabled", (first + j) & 16'hFFFF, r));
+    axil_write(CONTROL_ADDR, 32'hFF);
+    drain();
+    for (int r = 0; r < 8; r++)
+      for (int j = 1; j < 8; j++) begin
+        int earlier = row_key(first + (j - 1 + 3 * r) % 8, r);
+        int later = row_key(first + (j + 3 * r) % 8, r);
+        if (rows[earlier].left_edge > rows[later].left_edge)
+          fail($sformatf("slice %0d: row seq %0d left before seq %0d, whose last beat entered the window first", r,
+                         rows[later].seq, rows[earlier].seq));
+      end
+    axil_write(TIMEOUT_ADDR, 32'h38);
+  endtask
+
+  // a disabled slice takes exactly eight beats, one for each credit, and its plane port two more
+  task automatic check_credits();
+    int first = take_seq(12);
+    int start;
+    int count;
+    for (int round = 0; round < 2; round++) begin
+      axil_write(CONTROL_ADDR, 32'h00);
+      wait_cycles(4);
+      start = cycle;
+      for (int k = 0; k < 12; k++)
+        for (int p = 0; p < 4; p++)
+          send(p, first + k, 4 * round + p, start + k);
+      wait_cycles(60);
+      for (int p = 0; p < 4; p++) begin
+        count = 0;
+        for (int k = 0; k < 12; k++)
+          count += rows.exists(row_key(first + k, 4 * round + p)) && rows[row_key(first + k, 4 * round + p)].accepted[p];
+        if (count != 10)
+          fail($sformatf("slice %0d took %0d beats while disabled, expected 8 credits and 2 in the plane port",
+                         4 * round + p, count));
+      end
+      axil_write(CONTROL_ADDR, 32'hFF);
+      for (int k = 0; k < 12; k++)
+        for (int p = 0; p < 4; p++)
+          complete_row(first + k, 4 * round + p, ~4'(1 << p), cycle + 4 + k);
+      drain();
+    end
   endtask
 
   // resets
@@ -1541,6 +1862,7 @@ module joiner_tb;
     if (count < 1140)
       fail($sformatf("only %0d beats accepted in 300 cycles after a one-cycle rst_n, expected 1200", count));
     drain();
+    check_credits();
   endtask
 
   // registers
@@ -1754,6 +2076,21 @@ module joiner_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     build_permutations();
+
+    // every run starts its sequence numbers elsewhere, so tags cover all nine bits and some runs wrap
+    case (test_name)
+      "latency":      next_seq = 16'h5A10;
+      "fold":         next_seq = 16'hC3A0;
+      "backpressure": next_seq = (seed == 1) ? 16'h9010 : 16'hFF40;
+      "timeout":      next_seq = 16'h3FA0;
+      "reuse":        next_seq = 16'hFE00;
+      "ecc":          next_seq = 16'hB010;
+      "reset":        next_seq = 16'h6A00;
+      "registers":    next_seq = 16'hE5C0;
+      "ages":         next_seq = 16'hFFA0;
+      "contention":   next_seq = 16'h4380;
+      default:        next_seq = 16;
+    endcase
     $display("test %s, seed %0d", test_name, seed);
     power_up();
     case (test_name)
@@ -1766,6 +2103,8 @@ module joiner_tb;
       "ecc":          test_ecc();
       "reset":        test_reset();
       "registers":    test_registers();
+      "ages":         test_ages();
+      "contention":   test_contention();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
