@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/joiner/config.mk",
     "sdc": [
-      "constraints/joiner_func.sdc",
-      "constraints/joiner_shift.sdc"
+      "constraints/joiner_func.sdc"
     ]
   },
   "goal": {

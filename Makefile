@@ -1,0 +1,141 @@
+NUM_CORES ?= 4
+BUILD ?= build
+RTL ?= rtl
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+# stages of one level share their folders, so they never run side by side
+.NOTPARALLEL:
+
+build := $(abspath $(BUILD))
+rtl := $(abspath $(RTL))
+
+# the platform sets DONT_USE_CELLS with '=', so only the command line can add to it
+dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(build)/$(1) NUM_CORES=$(NUM_CORES) RTL_DIR=$(rtl) DONT_USE_CELLS='$(dont_use)'
+results = $(build)/$(1)/results/asap7/$(1)/base
+stamp = $(build)/$(1)/stamps/$(2)
+stage = $(PYTHON) scripts/stage.py --stamp $(call stamp,$(1),$(2))
+
+common_tcl := flow/common/parasitics.tcl flow/common/scan.tcl flow/common/threshold.tcl
+slice_config := flow/slice/config.mk constraints/slice_func.sdc
+joiner_config := flow/joiner/config.mk constraints/joiner_func.sdc
+views := $(build)/slice/views
+
+.PHONY: all slice joiner images checks
+all: slice joiner images checks
+
+slice: slice-place slice-views slice-report
+joiner: joiner-place joiner-report
+images: runs/slice_place.png runs/joiner_place.png
+checks: slice-check joiner-check check-floorplan-cases
+
+# slice
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-report slice-check
+slice-synth:
+	$(call orfs,slice) do-yosys-canonicalize
+	$(call stage,slice,synth) --input $(call results,slice)/1_1_yosys_canonicalize.rtlil $(slice_config) \
+	  --output $(call results,slice)/1_synth.odb -- $(call orfs,slice) do-yosys do-1_synth
+
+slice-floorplan: slice-synth
+	$(call stage,slice,floorplan) --after $(call stamp,slice,synth) \
+	  --input $(slice_config) $(common_tcl) flow/slice/floorplan.tcl flow/slice/pdn.tcl \
+	  --output $(call results,slice)/2_floorplan.odb -- $(call orfs,slice) do-floorplan
+
+slice-place: slice-floorplan
+	$(call stage,slice,place) --after $(call stamp,slice,floorplan) --input $(slice_config) $(common_tcl) \
+	  --output $(call results,slice)/3_place.odb -- $(call orfs,slice) do-place
+
+# timing views for the top, one corner a session, from the placed slice
+slice-views: slice-place
+	$(call stage,slice,views) --after $(call stamp,slice,place) --input $(slice_config) flow/slice/views.tcl \
+	  --output $(views)/joiner_slice.lef $(views)/joiner_slice_slow.lib $(views)/joiner_slice_fast.lib \
+	    $(views)/joiner_slice_typical.lib \
+	  -- $(MAKE) --no-print-directory slice-views-run
+
+.PHONY: slice-views-run
+slice-views-run:
+	mkdir -p $(views)
+	for corner in slow fast typical; do \
+	  $(call orfs,slice) VIEW_CORNER=$$corner VIEW_DIR=$(views) ODB_FILE=$(call results,slice)/3_place.odb \
+	    run RUN_SCRIPT=$(CURDIR)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+slice-report: slice-place
+	$(call stage,slice,report) --after $(call stamp,slice,place) --input $(slice_config) flow/common/report.tcl \
+	  --output $(build)/slice/reports/place_slow.txt $(build)/slice/reports/place_fast.txt \
+	  -- $(MAKE) --no-print-directory report-run LEVEL=slice
+
+slice-check: slice-place
+	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --level slice --config flow/slice/config.mk \
+	  --floorplan $(call results,slice)/2_floorplan.odb --placed $(call results,slice)/3_place.odb
+
+# top
+
+.PHONY: joiner-synth joiner-floorplan joiner-place joiner-report joiner-check
+joiner-synth: slice-views
+	$(call orfs,joiner) SLICE_VIEWS=$(views) do-yosys-canonicalize
+	$(call stage,joiner,synth) --input $(call results,joiner)/1_1_yosys_canonicalize.rtlil $(joiner_config) \
+	  --output $(call results,joiner)/1_synth.odb -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-yosys do-1_synth
+
+joiner-floorplan: joiner-synth
+	$(call stage,joiner,floorplan) --after $(call stamp,joiner,synth) $(call stamp,slice,views) \
+	  --input $(joiner_config) $(common_tcl) flow/joiner/outline.tcl flow/joiner/floorplan.tcl flow/joiner/pdn.tcl \
+	  --output $(call results,joiner)/2_floorplan.odb -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-floorplan
+
+joiner-place: joiner-floorplan
+	$(call stage,joiner,place) --after $(call stamp,joiner,floorplan) --input $(joiner_config) $(common_tcl) \
+	  --output $(call results,joiner)/3_place.odb -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-place
+
+joiner-report: joiner-place
+	$(call stage,joiner,report) --after $(call stamp,joiner,place) --input $(joiner_config) flow/common/report.tcl \
+	  --output $(build)/joiner/reports/place_slow.txt $(build)/joiner/reports/place_fast.txt \
+	  -- $(MAKE) --no-print-directory report-run LEVEL=joiner
+
+# placed timing, one corner a session
+.PHONY: report-run
+report-run:
+	mkdir -p $(build)/$(LEVEL)/reports
+	for corner in slow fast; do \
+	  $(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) REPORT_CORNER=$$corner \
+	    REPORT_FILE=$(build)/$(LEVEL)/reports/place_$$corner.txt ODB_FILE=$(call results,$(LEVEL))/3_place.odb \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_$$corner || exit 1; \
+	  cat $(build)/$(LEVEL)/reports/place_$$corner.txt; \
+	done
+
+joiner-check: joiner-place
+	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --level joiner --config flow/joiner/config.mk \
+	  --floorplan $(call results,joiner)/2_floorplan.odb --placed $(call results,joiner)/3_place.odb
+
+# pictures of the placed levels
+
+runs/slice_place.png: slice-place
+	$(call stage,slice,image) --after $(call stamp,slice,place) --input flow/common/image.tcl scripts/png_palette.py \
+	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=slice IMAGE=$@
+
+runs/joiner_place.png: joiner-place
+	$(call stage,joiner,image) --after $(call stamp,joiner,place) --input flow/common/image.tcl scripts/png_palette.py \
+	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=joiner IMAGE=$@
+
+.PHONY: image-run
+image-run:
+	$(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) IMAGE_FILE=$(CURDIR)/$(IMAGE) ODB_FILE=$(call results,$(LEVEL))/3_place.odb \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=image
+	$(PYTHON) scripts/png_palette.py $(IMAGE) "generated by 'make $(IMAGE)' from the placed $(LEVEL)"
+
+# the floorplan check must refuse each bad case, for the reason that the case names
+.PHONY: check-floorplan-cases
+check-floorplan-cases: slice-place
+	for case in tests/cases/floorplan_*.mk; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if $(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --level slice --config $$case \
+	      --floorplan $(call results,slice)/2_floorplan.odb --placed $(call results,slice)/3_place.odb > $(build)/slice/case.log; then \
+	    echo "$$case: accepted, but it must fail"; exit 1; \
+	  fi; \
+	  grep -q "^$$expect" $(build)/slice/case.log || { echo "$$case: failed, but not on '$$expect'"; exit 1; }; \
+	  echo "$$case: refused on '$$expect'"; \
+	done
