@@ -73,6 +73,7 @@ slice-report: slice-place
 slice-check: slice-place
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --level slice --config flow/slice/config.mk \
 	  --floorplan $(call results,slice)/2_floorplan.odb --placed $(call results,slice)/3_place.odb
+	ODB_FILE=$(call results,slice)/3_place.odb $(OPENROAD) -exit -no_init flow/common/check_place.tcl
 
 # top
 
@@ -110,6 +111,7 @@ report-run:
 joiner-check: joiner-place
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --level joiner --config flow/joiner/config.mk \
 	  --floorplan $(call results,joiner)/2_floorplan.odb --placed $(call results,joiner)/3_place.odb
+	ODB_FILE=$(call results,joiner)/3_place.odb $(OPENROAD) -exit -no_init flow/common/check_place.tcl
 
 # pictures of the placed levels
 
@@ -139,3 +141,31 @@ check-floorplan-cases: slice-place
 	  grep -q "^$$expect" $(build)/slice/case.log || { echo "$$case: failed, but not on '$$expect'"; exit 1; }; \
 	  echo "$$case: refused on '$$expect'"; \
 	done
+
+# checks of every landing
+
+.PHONY: ci ci-function ci-flow model-tests model early-slice early-joiner
+ci:
+	$(MAKE) --no-print-directory ci-function > $(build)/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$function; function_status=$$?; cat $(build)/ci-function.log; \
+	test $$flow -eq 0 && test $$function_status -eq 0
+
+ci-function: model-tests
+	signoff run signoff/slice.toml --only lock,design,bench,mutants --out $(build)/ci/slice
+	signoff run signoff/joiner.toml --only lock,design,bench,mutants --out $(build)/ci/joiner
+
+ci-flow: slice-check check-floorplan-cases early-slice early-joiner
+
+model-tests:
+	cd model && $(PYTHON) test_fp32.py && $(PYTHON) test_secded.py && $(PYTHON) test_joiner_ref.py
+
+# the protocol models take several minutes, so they stay outside CI
+model:
+	$(MAKE) -C model BUILD=$(build)/model
+
+early-slice: slice-place
+	signoff run signoff/slice.toml --early $(call results,slice)/3_place.odb
+
+early-joiner: joiner-synth
+	signoff run signoff/joiner.toml --early $(call results,joiner)/1_synth.odb

@@ -173,6 +173,24 @@ tick                        64-512  cycles, 2^(6+scale)
 side word                   64 bits 32 check bits, 9 tag, 4 mask, 6 check, 13 copy
 =========================== ======= ===========================================================
 
+First synthesis
+~~~~~~~~~~~~~~~
+
+The cells were counted at the first synthesis of the full-size RTL (`make slice-synth joiner-synth`, Yosys in ORFS at the WC corner with LVT, RVT and SLVT cells, commit c99e9f5). The `LANES` = 4 figure comes from the same run with the parameter's default set to 4 in a scratch copy of the RTL.
+
+================== ========= ================== ==================== ===================
+level              estimate  cells              cell area (um2)      throughput
+================== ========= ================== ==================== ===================
+slice, LANES = 8   26,000    43,351             5,562 (and 1,404.5   230.4 Gb/s
+                                                of macros)
+slice, LANES = 4   26,000    34,617             4,631                115.2 Gb/s
+top (own logic)    18,000    46,605             6,435 (placed)       230.4 Gb/s
+================== ========= ================== ==================== ===================
+
+Only `LANES` = 8 keeps the throughput goal of 200 Gb/s, so `LANES` is 8, although 4 lies nearer the estimate. Both levels are well above the estimates, so the planned sizes are corrected to 43,000 cells per slice and 47,000 at the top, about 391,000 in all. The slice is register-heavy (6,482 flops) and its eight lanes take about 17,700 cells. At the top, the 2,208 bits of plane skid buffers, the 1,104-bit crossbar register, the eight 276-bit selects and the seven 280-bit merge stages with their skid buffers give 7,710 flops and the wide multiplexers around them. The locked limits (52,000 and 36,000 planned cells, with synthesis allowed 1.5 times that) hold both counts.
+
+The slice's outline follows from its synthesised area at 53% utilization and an aspect ratio of 2: 86.40 by 170.64 um, against the first estimate of 75 by 150 um. The top grows with it to 797.47 by 273.24 um, against about 704 by 250 um.
+
 Memories
 --------
 

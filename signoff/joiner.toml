@@ -3,6 +3,46 @@ design = "design.json"
 related_clocks = [["clk", "aclk"]]
 patience = 4
 
+# budgets of the ports that the specification leaves to the project
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "aresetn"
+input_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.555]
+
+# shift mode keeps the functional budgets on the functional ports
+[[timing.port]]
+name = "plane_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "host_*"
+modes = ["shift"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.000]
+output_ns = [0.0, 4.000]
+
 [files]
 synth = "build/joiner/synth.v"
 odb = "build/joiner/final.odb"

@@ -22,3 +22,6 @@ if {$slvt > 0.30 * $cells} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# the repairs leave new cells without supplies
+global_connect
