@@ -146,6 +146,7 @@ check-floorplan-cases: slice-place
 
 .PHONY: ci ci-function ci-flow model-tests model early-slice early-joiner
 ci:
+	mkdir -p $(build)
 	$(MAKE) --no-print-directory ci-function > $(build)/ci-function.log 2>&1 & function=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
 	wait $$function; function_status=$$?; cat $(build)/ci-function.log; \

@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run of the flow, at the SS corner with scan flops, clock gates, 5% derates and 35 ps of setup uncertainty, and with ideal clocks until a clock tree is built. Hold is the worst of SS and FF. Overflow is the global router's, DRC the router's markers. A dash means that the stage was not reached.
+
+=========================== ========= ======== ======== ========= ========= ===== ============ ====================
+run                         stage     WNS (ps) TNS (ps) hold (ps) overflow  DRC   area (um2)   record
+=========================== ========= ======== ======== ========= ========= ===== ============ ====================
+slice, first synthesis      synthesis -        -        -         -         -     5,562        first_synthesis.rst
+top, first synthesis        synthesis -        -        -         -         -     -            first_synthesis.rst
+slice placement 1           placement +89.0    0        -12.9     -         -     5,866        slice_place_1.rst
+top placement 1             placement -147     -        -         -         -     -            joiner_place_1.rst
+top placement 2             placement +28.1    0        +2.7      0         -     6,435        joiner_place_1.rst
+slice placement 2           placement +89.0    0        -12.9     -         -     5,866        supply_check.rst
+=========================== ========= ======== ======== ========= ========= ===== ============ ====================
+
+The area is the standard cells' (without macros or taps). The top's overflow is from a global route of its placed database outside the flow. Mutation and bench runs are recorded in mutants.rst.
