@@ -169,4 +169,4 @@ early-slice: slice-place
 	signoff run signoff/slice.toml --early $(call results,slice)/3_place.odb
 
 early-joiner: joiner-synth
-	signoff run signoff/joiner.toml --early $(call results,joiner)/1_synth.odb
+	signoff run signoff/joiner.toml --early $(call results,joiner)/1_2_yosys.v
