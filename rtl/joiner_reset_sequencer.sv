@@ -11,28 +11,29 @@ module joiner_reset_sequencer (
   output logic axil_open
 );
 
-  // steps 0 and 1 keep the ports closed ahead of the resets, step 2 holds while
-  // the pin is low, and the releases follow at fixed steps after it
-  localparam logic [4:0] STEP_HOLD  = 5'd2;
-  localparam logic [4:0] STEP_CORE  = 5'd10;
-  localparam logic [4:0] STEP_SLICE = 5'd14;
-  localparam logic [4:0] STEP_OPEN  = 5'd20;
+  // the step counts from the cycle after the pin register releases, so the
+  // internal resets stay asserted for a fixed number of cycles after any pulse
+  localparam logic [4:0] STEP_CORE  = 5'd8;
+  localparam logic [4:0] STEP_SLICE = 5'd12;
+  localparam logic [4:0] STEP_OPEN  = 5'd18;
 
   logic       pin_rst_n;
+  logic       pin_delayed_n;
+  logic       pin_closed_n;
   logic [4:0] step;
   logic [4:0] step_next;
   logic       axil_pin_n;
   logic       axil_stage_n;
 
   always_ff @(posedge clk) begin
-    pin_rst_n <= rst_n;
+    pin_rst_n     <= rst_n;
+    pin_delayed_n <= pin_rst_n;
+    pin_closed_n  <= pin_delayed_n;
   end
 
   always_comb begin
-    if (!pin_rst_n && step == STEP_OPEN) begin
+    if (!pin_rst_n) begin
       step_next = 5'd0;
-    end else if (!pin_rst_n && step >= STEP_HOLD) begin
-      step_next = STEP_HOLD;
     end else if (step == STEP_OPEN) begin
       step_next = STEP_OPEN;
     end else begin
@@ -40,11 +41,14 @@ module joiner_reset_sequencer (
     end
   end
 
+  // the ports close one cycle after the pin register, and the core and the
+  // slices enter reset two cycles after the ports, so that an AXI4-Lite write
+  // accepted before the close reaches its register first
   always_ff @(posedge clk) begin
     step        <= step_next;
     port_open   <= pin_rst_n && step == STEP_OPEN;
-    core_rst_n  <= step == 5'd0 || step >= STEP_CORE;
-    slice_rst_n <= step == 5'd0 || step >= STEP_SLICE;
+    core_rst_n  <= pin_closed_n && step >= STEP_CORE;
+    slice_rst_n <= pin_closed_n && step >= STEP_SLICE;
   end
 
   // aclk side, the slave is held from the first edge that samples aresetn low
