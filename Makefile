@@ -48,7 +48,8 @@ slice-floorplan: slice-synth
 
 slice-place: slice-floorplan
 	$(call stage,slice,place) --after $(call stamp,slice,floorplan) --input $(slice_config) $(common_tcl) \
-	  --output $(call results,slice)/3_place.odb -- $(call orfs,slice) do-place
+	  flow/slice/stitch.tcl --output $(call results,slice)/3_place.odb $(call results,slice)/scan_chains.tsv \
+	  -- $(call orfs,slice) do-place
 
 # timing views for the top, one corner a session, from the placed slice
 slice-views: slice-place
@@ -90,7 +91,8 @@ joiner-floorplan: joiner-synth
 
 joiner-place: joiner-floorplan
 	$(call stage,joiner,place) --after $(call stamp,joiner,floorplan) --input $(joiner_config) $(common_tcl) \
-	  --output $(call results,joiner)/3_place.odb -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-place
+	  flow/joiner/stitch.tcl --output $(call results,joiner)/3_place.odb $(call results,joiner)/scan_chains.tsv \
+	  -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-place
 
 joiner-report: joiner-place
 	$(call stage,joiner,report) --after $(call stamp,joiner,place) --input $(joiner_config) flow/common/report.tcl \
@@ -141,6 +143,54 @@ check-floorplan-cases: slice-place
 	  grep -q "^$$expect" $(build)/slice/case.log || { echo "$$case: failed, but not on '$$expect'"; exit 1; }; \
 	  echo "$$case: refused on '$$expect'"; \
 	done
+
+# scan shift through every chain of a level's placed netlist; the cut case must fail
+# on the chain that it breaks
+.PHONY: scan-check scan-check-slice scan-check-joiner scan-check-cut scan-netlist
+scan_stage ?= 3_place
+scan_dir = $(build)/$(1)/scan
+
+scan-check: scan-check-slice scan-check-joiner scan-check-cut
+
+scan-netlist:
+	mkdir -p $(call scan_dir,$(LEVEL))
+	ODB_FILE=$(call results,$(LEVEL))/$(scan_stage).odb NETLIST_FILE=$(call scan_dir,$(LEVEL))/$(LEVEL).v \
+	  $(OPENROAD) -exit -no_init flow/common/netlist.tcl
+
+scan-check-slice: slice-place
+	$(MAKE) --no-print-directory scan-netlist LEVEL=slice
+	$(PYTHON) scripts/scan_shift.py --top joiner_slice --netlist $(call scan_dir,slice)/slice.v \
+	  --chains $(call results,slice)/scan_chains.tsv --macro-model macros/fakeregfile_128x64.v \
+	  --work $(call scan_dir,slice)/shift
+
+scan-check-joiner: joiner-place scan-check-slice
+	$(MAKE) --no-print-directory scan-netlist LEVEL=joiner
+	$(PYTHON) scripts/scan_shift.py --top joiner --netlist $(call scan_dir,joiner)/joiner.v \
+	  --chains $(call results,joiner)/scan_chains.tsv --slice-netlist $(call scan_dir,slice)/slice.v \
+	  --slice-chains $(call results,slice)/scan_chains.tsv --work $(call scan_dir,joiner)/shift
+
+scan-check-cut: scan-check-slice
+	if $(PYTHON) scripts/scan_shift.py --top joiner_slice --netlist $(call scan_dir,slice)/slice.v \
+	    --chains $(call results,slice)/scan_chains.tsv --macro-model macros/fakeregfile_128x64.v \
+	    --work $(call scan_dir,slice)/cut --cut 1 > $(call scan_dir,slice)/cut.log; then \
+	  cat $(call scan_dir,slice)/cut.log; echo "scan shift passed a cut chain"; exit 1; \
+	fi
+	cat $(call scan_dir,slice)/cut.log
+	grep -q "^FAIL  chain  1 " $(call scan_dir,slice)/cut.log
+	test $$(grep -c "^FAIL" $(call scan_dir,slice)/cut.log) -eq 1
+
+# four-state run of the top RTL; the idle case must show the AXI4-Lite readies unknown
+.PHONY: x-check x-check-cases
+x-check:
+	$(PYTHON) scripts/x_check.py --work $(build)/xcheck/rtl
+
+x-check-cases:
+	if $(PYTHON) scripts/x_check.py --work $(build)/xcheck/axil_idle --override tests/cases/xcheck_axil_idle \
+	    > $(build)/xcheck/axil_idle.log; then \
+	  cat $(build)/xcheck/axil_idle.log; echo "x check passed the idle case"; exit 1; \
+	fi
+	cat $(build)/xcheck/axil_idle.log
+	grep -q "axil_awready" $(build)/xcheck/axil_idle.log
 
 # checks of every landing
 

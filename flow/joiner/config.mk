@@ -51,6 +51,7 @@ export PLACE_DENSITY = 0.5
 export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/joiner/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/threshold.tcl
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1

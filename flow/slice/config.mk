@@ -48,6 +48,7 @@ export PDN_TCL = $(FLOW_DIR)/slice/pdn.tcl
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/slice/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/threshold.tcl
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
