@@ -192,6 +192,40 @@ x-check-cases:
 	cat $(build)/xcheck/axil_idle.log
 	grep -q "axil_awready" $(build)/xcheck/axil_idle.log
 
+# targets that signoff does not measure: slice utilization and the top's channels,
+# SLVT share and port-register skew at each level, then their bad cases
+.PHONY: target-checks target-cases target-run
+target_stage ?= 3_place
+
+target-checks: slice-place joiner-place
+	$(MAKE) --no-print-directory target-run LEVEL=slice
+	$(MAKE) --no-print-directory target-run LEVEL=joiner
+
+target-run:
+	LEVEL=$(LEVEL) ODB_FILE=$(call results,$(LEVEL))/$(target_stage).odb $(OPENROAD) -exit -no_init scripts/check_utilization.tcl
+	ODB_FILE=$(call results,$(LEVEL))/$(target_stage).odb $(OPENROAD) -exit -no_init scripts/check_slvt.tcl
+	$(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) ODB_FILE=$(call results,$(LEVEL))/$(target_stage).odb \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/check_port_skew.tcl RUN_LOG_NAME_STEM=port_skew | grep -E "^(PASS|FAIL)  "
+
+# each case must fail on the line that its first comment names
+target-cases: slice-place joiner-place
+	for entry in slice:utilization_cells_lost joiner:channel_wide slice:slvt_swapped; do \
+	  level=$${entry%%:*}; case=tests/cases/$${entry#*:}.tcl; \
+	  script=scripts/check_$$(case $$case in *slvt*) echo slvt;; *) echo utilization;; esac).tcl; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if CASE=$$case LEVEL=$$level ODB_FILE=$(build)/$$level/results/asap7/$$level/base/$(target_stage).odb \
+	      $(OPENROAD) -exit -no_init $$script > $(build)/$$level/case.log; then \
+	    echo "$$case: accepted, but it must fail"; exit 1; \
+	  fi; \
+	  grep -q "^$$expect" $(build)/$$level/case.log || { echo "$$case: failed, but not on '$$expect'"; exit 1; }; \
+	  echo "$$case: refused on '$$expect'"; \
+	done
+	if $(call orfs,slice) CASE=$(CURDIR)/tests/cases/port_skew_late.tcl ODB_FILE=$(call results,slice)/$(target_stage).odb \
+	    run RUN_SCRIPT=$(CURDIR)/scripts/check_port_skew.tcl RUN_LOG_NAME_STEM=port_skew_case > $(build)/slice/case.log; then \
+	  echo "tests/cases/port_skew_late.tcl: accepted, but it must fail"; exit 1; \
+	fi
+	grep "^FAIL  clk" $(build)/slice/case.log
+
 # checks of every landing
 
 .PHONY: ci ci-function ci-flow model-tests model early-slice early-joiner
