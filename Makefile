@@ -185,6 +185,7 @@ x-check:
 	$(PYTHON) scripts/x_check.py --work $(build)/xcheck/rtl
 
 x-check-cases:
+	mkdir -p $(build)/xcheck
 	if $(PYTHON) scripts/x_check.py --work $(build)/xcheck/axil_idle --override tests/cases/xcheck_axil_idle \
 	    > $(build)/xcheck/axil_idle.log; then \
 	  cat $(build)/xcheck/axil_idle.log; echo "x check passed the idle case"; exit 1; \
@@ -240,7 +241,7 @@ ci-function: model-tests
 	signoff run signoff/slice.toml --only lock,design,bench,mutants --out $(build)/ci/slice
 	signoff run signoff/joiner.toml --only lock,design,bench,mutants --out $(build)/ci/joiner
 
-ci-flow: slice-check check-floorplan-cases early-slice early-joiner
+ci-flow: slice-check check-floorplan-cases scan-check-slice scan-check-cut x-check x-check-cases early-slice early-joiner
 
 model-tests:
 	cd model && $(PYTHON) test_fp32.py && $(PYTHON) test_secded.py && $(PYTHON) test_joiner_ref.py

@@ -125,3 +125,26 @@ Not checked
 * The read stage holding while a bypass takes stage 1 is driven in every slice (fold run), but a read stage that reloads instead of holding is not caught.
 * The window order of beats of different slots is checked only for windows filled while empty, so an entry that is allocated after an older entry with a higher index is not checked against it.
 * The first tick after a TIMEOUT write that lowers the scale is not bounded.
+
+Own checks of the implementation
+--------------------------------
+
+Besides the testbench, the project checks what `signoff` does not measure with short scripts of its own. Each was seen to fail on a bad input, which is kept in tests/cases/ or named below.
+
+========================================= ====================================================================== ==========================================
+command                                   what it checks                                                         bad input
+========================================= ====================================================================== ==========================================
+`make slice-check`, `make joiner-check`   floorplan and flow settings: utilization on the floorplan database,    floorplan_slice_layer.mk,
+                                          keep-outs, pin sides and layers, macro columns and orientation, hold   floorplan_slice_halo.mk, and a placed
+                                          room, the reserved pin place, routing layers, no plain flop left, and  database without chains (every chain
+                                          every scan chain traced from its `scan_in` to its `scan_out` bit       failed)
+(same targets)                            legal placement, macros inside the core, fixed, on the grid and apart, the placed slice before the placement
+                                          every supply pin connected, each supply net in one piece               hook ran global_connect (3,396 pins)
+`make scan-check`                         a shift through every chain of the placed netlist in Icarus, with      `make scan-check-cut` cuts chain 1 and
+                                          each chain's length and inversion                                      must see exactly that chain fail
+`make x-check`                            four-state Icarus run of the top RTL: no control output unknown after  xcheck_axil_idle (the slave's idle flag
+                                          reset (`host_missing` and `host_error` only while `host_valid`)        without reset)
+`make target-checks`                      slice utilization on the placed database (53% within a point),         utilization_cells_lost.tcl,
+                                          channels between slices (at most 12 um), SLVT share (at most 32%),     channel_wide.tcl, slvt_swapped.tcl,
+                                          skew of the registers on port paths (5% of the period or 30 ps)        port_skew_late.tcl
+========================================= ====================================================================== ==========================================

@@ -310,6 +310,86 @@ def check_scan(report, block):
                  + "".join(f"\n        {name}" for name in plain[:10]))
 
 
+def buffered(net):
+    return [output.getNet() for iterm in net.getITerms() if iterm.isInputSignal()
+            and re.match(r"(INV|BUF|HB)", iterm.getInst().getMaster().getName())
+            for output in iterm.getInst().getITerms() if output.isOutputSignal() and output.getNet()]
+
+
+def leads_on(net, chain, flops, seen, budget=400):
+    # breadth first through buffers and inverters, since repair strings many on a long scan net
+    queue, visited = [net], {net.getName()}
+    while queue and budget > 0:
+        current = queue.pop(0)
+        budget -= 1
+        if (any(bterm.getName() == f"scan_out[{chain}]" for bterm in current.getBTerms())
+                or any(iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() in flops
+                       and iterm.getInst().getName() not in seen for iterm in current.getITerms())):
+            return True
+        for onward in buffered(current):
+            if onward.getName() not in visited:
+                visited.add(onward.getName())
+                queue.append(onward)
+    return False
+
+
+def check_chains(report, level, block):
+    own = range(4) if level == "slice" else range(32, 37)
+    flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")}
+    seen, lengths = set(), []
+    for chain in own:
+        net = block.findBTerm(f"scan_in[{chain}]").getNet()
+        length, ended = 0, False
+        while net is not None and length <= len(flops):
+            if any(bterm.getName() == f"scan_out[{chain}]" for bterm in net.getBTerms()):
+                ended = True
+                break
+            inputs = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"
+                      and iterm.getInst().getName() in flops and iterm.getInst().getName() not in seen]
+            if not inputs:
+                # a buffer or inverter between a flop and the next scan pin
+                onward = [candidate for candidate in buffered(net) if leads_on(candidate, chain, flops, seen)]
+                if len(onward) != 1:
+                    break
+                net = onward[0]
+                continue
+            if len(inputs) != 1:
+                break
+            inst = inputs[0].getInst()
+            seen.add(inst.getName())
+            length += 1
+            net = inst.findITerm("QN").getNet()
+        lengths.append(length)
+        report.check(ended and length > 0, f"chain {chain} from scan_in[{chain}] to scan_out[{chain}]: {length} flops")
+    report.check(seen == flops, f"{len(seen)} of {len(flops)} scan flops on the chains")
+    if level == "joiner":
+        for index in range(32):
+            slice_in = f"u_slice_{index // 4}/scan_in[{index % 4}]"
+            slice_out = f"u_slice_{index // 4}/scan_out[{index % 4}]"
+            reached = reaches(block.findBTerm(f"scan_in[{index}]").getNet(), slice_in)
+            out_net = block.findInst(f"u_slice_{index // 4}").findITerm(f"scan_out[{index % 4}]").getNet()
+            report.check(reached and reaches(out_net, f"scan_out[{index}]"),
+                         f"scan_in[{index}] reaches {slice_in} and {slice_out} reaches scan_out[{index}]")
+
+
+def reaches(net, pin, budget=400):
+    if net is None:
+        return False
+    queue, visited = [net], {net.getName()}
+    while queue and budget > 0:
+        current = queue.pop(0)
+        budget -= 1
+        if any(bterm.getName() == pin for bterm in current.getBTerms()):
+            return True
+        if any(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" == pin for iterm in current.getITerms()):
+            return True
+        for onward in buffered(current):
+            if onward.getName() not in visited:
+                visited.add(onward.getName())
+                queue.append(onward)
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
@@ -335,6 +415,7 @@ def main():
     check_pins(report, args.level, placed)
     check_supply_pins(report, args.level, placed)
     check_scan(report, placed)
+    check_chains(report, args.level, placed)
 
     print(f"{report.failures} failed")
     sys.exit(1 if report.failures else 0)

@@ -91,10 +91,11 @@ module joiner_xcheck_tb;
     clk = 1'b0;
   end
 
-  // control outputs
-  logic [58:0] control;
-  assign control = {plane_ready, host_valid, host_missing, host_error, axil_awready, axil_wready,
-                    axil_bvalid, axil_arready, axil_rvalid, scan_out};
+  // control outputs; host_missing and host_error are payload and count only with host_valid
+  logic [46:0] control;
+  logic [4:0]  qualified;
+  assign control = {plane_ready, host_valid, axil_awready, axil_wready, axil_bvalid, axil_arready, axil_rvalid, scan_out};
+  assign qualified = host_valid === 1'b1 ? {host_missing, host_error} : 5'b0;
 
   int unknown = 0;
 
@@ -104,13 +105,13 @@ module joiner_xcheck_tb;
       rst_n <= 1'b1;
       aresetn <= 1'b1;
     end
-    if (cycle >= CHECK_FROM && $isunknown(control)) begin
+    if (cycle >= CHECK_FROM && ($isunknown(control) || $isunknown(qualified))) begin
       unknown = unknown + 1;
       $write("XCHECK unknown cycle %0d:", cycle);
       if ($isunknown(plane_ready)) $write(" plane_ready");
       if ($isunknown(host_valid)) $write(" host_valid");
-      if ($isunknown(host_missing)) $write(" host_missing");
-      if ($isunknown(host_error)) $write(" host_error");
+      if ($isunknown(qualified[4:1])) $write(" host_missing");
+      if ($isunknown(qualified[0])) $write(" host_error");
       if ($isunknown(axil_awready)) $write(" axil_awready");
       if ($isunknown(axil_wready)) $write(" axil_wready");
       if ($isunknown(axil_bvalid)) $write(" axil_bvalid");
