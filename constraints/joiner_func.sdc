@@ -45,18 +45,20 @@ set_input_delay {*}$axil_outside -min 0 $axil_inputs
 set_output_delay {*}$axil_outside -max 1000 $axil_outputs
 set_output_delay {*}$axil_outside -min 0 $axil_outputs
 
-# scan data: chains 0 to 35 on clk, chain 36 on aclk
+# scan data: chains 0 to 35 on clk, chain 36 on aclk; scan_en holds every scan
+# flop on its functional input here, so these budgets only keep the ports
+# constrained, and the chains run the width of the die from the west pins
 set scan_inputs {}
 set scan_outputs {}
 for {set chain 0} {$chain < 36} {incr chain} {
   lappend scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$outside -max 500 $scan_inputs
+set_input_delay {*}$outside -max 100 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 555 $scan_outputs
+set_output_delay {*}$outside -max 100 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
-set_input_delay {*}$axil_outside -max 1000 [get_ports {scan_in[36]}]
+set_input_delay {*}$axil_outside -max 100 [get_ports {scan_in[36]}]
 set_input_delay {*}$axil_outside -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$axil_outside -max 1000 [get_ports {scan_out[36]}]
+set_output_delay {*}$axil_outside -max 100 [get_ports {scan_out[36]}]
 set_output_delay {*}$axil_outside -min 0 [get_ports {scan_out[36]}]

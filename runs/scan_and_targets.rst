@@ -89,4 +89,12 @@ Four-state reset check
    XCHECK unknown cycle 400: plane_ready host_valid host_missing host_error axil_awready axil_wready axil_bvalid
    x check: 400 cycles, control outputs unknown in 397
 
-The reset sequencer's `step` has no reset and never leaves X in four-state simulation, because every branch of its next state depends on it. The internal resets and `port_open` follow it. With a sequencer whose step is held at 2 by the pin (tests/cases/xcheck_step_reset), only `host_missing` and `host_error` stay unknown, up to cycle 61, because they are unreset payload of the host output register and are unknown until the first row leaves. With the AXI4-Lite slave's `idle` also left without reset (tests/cases/xcheck_axil_idle), `axil_awready`, `axil_wready` and `axil_bvalid` become unknown as well.
+The reset sequencer's `step` had no reset and never left X in four-state simulation, because every branch of its next state depended on it. The internal resets and `port_open` followed it. The sequencer was changed at commit 92a6a95: the step is cleared while the pin register shows reset and counts from its release, and the two-cycle gap between the ports closing and the core entering reset comes from two more pin stages. `host_missing` and `host_error` are payload of the host output register, unknown until the first row leaves, so the check now judges them only while `host_valid` is high. At commit e059284 the check passes and its bad case still fails:
+
+.. code-block:: text
+
+   x check: 400 cycles, control outputs unknown in 0                   (RTL)
+   XCHECK unknown cycle 400: plane_ready host_valid axil_awready axil_wready axil_bvalid
+   x check: 400 cycles, control outputs unknown in 365                 (xcheck_axil_idle)
+
+With the AXI4-Lite slave's `idle` left without reset (tests/cases/xcheck_axil_idle), the slave's readies become unknown, and through the configuration registers that it writes, `plane_ready` and `host_valid` as well.

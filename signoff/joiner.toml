@@ -12,11 +12,12 @@ input_ns = [0.0, 0.500]
 name = "aresetn"
 input_ns = [0.0, 1.000]
 
+# scan data is used only in shift mode
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 # shift mode keeps the functional budgets on the functional ports
 [[timing.port]]
