@@ -202,11 +202,15 @@ target-checks: slice-place joiner-place
 	$(MAKE) --no-print-directory target-run LEVEL=slice
 	$(MAKE) --no-print-directory target-run LEVEL=joiner
 
+# every check runs, and the target fails if any of them failed
 target-run:
-	LEVEL=$(LEVEL) ODB_FILE=$(call results,$(LEVEL))/$(target_stage).odb $(OPENROAD) -exit -no_init scripts/check_utilization.tcl
-	ODB_FILE=$(call results,$(LEVEL))/$(target_stage).odb $(OPENROAD) -exit -no_init scripts/check_slvt.tcl
+	status=0; \
+	LEVEL=$(LEVEL) ODB_FILE=$(call results,$(LEVEL))/$(target_stage).odb $(OPENROAD) -exit -no_init scripts/check_utilization.tcl || status=1; \
+	ODB_FILE=$(call results,$(LEVEL))/$(target_stage).odb $(OPENROAD) -exit -no_init scripts/check_slvt.tcl || status=1; \
 	$(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) ODB_FILE=$(call results,$(LEVEL))/$(target_stage).odb \
-	  run RUN_SCRIPT=$(CURDIR)/scripts/check_port_skew.tcl RUN_LOG_NAME_STEM=port_skew | grep -E "^(PASS|FAIL)  "
+	  run RUN_SCRIPT=$(CURDIR)/scripts/check_port_skew.tcl RUN_LOG_NAME_STEM=port_skew > $(build)/$(LEVEL)/port_skew.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL)  " $(build)/$(LEVEL)/port_skew.log; \
+	exit $$status
 
 # each case must fail on the line that its first comment names
 target-cases: slice-place joiner-place

@@ -12,6 +12,9 @@ slice placement 1           placement +89.0    0        -12.9     -         -   
 top placement 1             placement -147     -        -         -         -     -            joiner_place_1.rst
 top placement 2             placement +28.1    0        +2.7      0         -     6,435        joiner_place_1.rst
 slice placement 2           placement +89.0    0        -12.9     -         -     5,866        supply_check.rst
+slice placement 3, chains   placement +91.0    0        -12.4     -         -     5,867        scan_and_targets.rst
+top placement 3, chains     placement -252.5   -139,152 +19.4     -         -     6,456        joiner_place_3.rst
+top placement 4             placement +23.0    0        +2.7      -         -     6,416        joiner_place_3.rst
 =========================== ========= ======== ======== ========= ========= ===== ============ ====================
 
 The area is the standard cells' (without macros or taps). The top's overflow is from a global route of its placed database outside the flow. Mutation and bench runs are recorded in mutants.rst.

@@ -4,26 +4,31 @@ The cross-plane reduction joiner of a four-plane AI NIC. It adds the FP32 partia
 
 ![placed top](runs/joiner_place.png)
 
-This revision is not signed off. The design has been placed at both levels; clock trees, routing, GDS and a whole sign-off run are still to come.
+This revision is not signed off. Both levels are placed at full size with their designed floorplans and scan chains. Clock trees, routing, GDS and a whole sign-off run are still to come.
 
 ## Targets and results
 
 | target | required | measured | run | commit |
 |---|---|---|---|---|
-| egress throughput, all planes busy | at least 200 Gb/s | 230.4 Gb/s | `signoff --only bench`, run workload | 78c98d8 |
-| latency of a last beat without contention | at most 16 cycles | 15 cycles | `signoff --only bench`, run latency | 78c98d8 |
+| egress throughput, all planes busy | at least 200 Gb/s | 230.4 Gb/s | `signoff --only bench`, run workload | 92a6a95 |
+| latency of a last beat without contention | at most 16 cycles | 15 cycles | `signoff --only bench`, run latency | 92a6a95 |
 | mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | `signoff --only mutants` | 78c98d8 |
 | mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 29 / 19 | `signoff --only mutants` | 78c98d8 |
-| setup WNS at SS after placement, slice | -55 ps or better | +89.0 ps | `make slice-report` | 93cc9b9 |
-| setup WNS at SS after placement, top | -55 ps or better | +28.1 ps | `make joiner-report` | 93cc9b9 |
-| slice utilization | 53% | 52.60% (floorplan), 51.64% (placed) | `make slice-check` | 93cc9b9 |
-| SLVT share of cells (slice / top) | at most 32% | 21.6% / 24.2% | `make slice-report joiner-report` | 93cc9b9 |
+| RTL line and branch coverage (both levels) | 90% | passed | `signoff --only coverage` | c99e9f5 |
+| setup WNS at SS after placement, slice | -55 ps or better | +91.0 ps | `make slice-report` | e059284 |
+| setup WNS at SS after placement, top | -55 ps or better | +23.0 ps | `make joiner-report` | 6932617 |
+| hold after placement at FF, ideal clocks (slice / top) | 0 or better | -12.4 ps / +2.7 ps | `make slice-report joiner-report` | 6932617 |
+| slice utilization | 53% | 52.60% on the floorplan, 51.64% placed (open) | `make slice-check`, `make target-checks` | 6932617 |
+| channels between slices | at most 12 um | 12.0 um | `make target-run LEVEL=joiner` | 6932617 |
+| SLVT share of cells (slice / top) | at most 32% | 21.6% / 24.1% | `make target-checks` | 6932617 |
+| scan chains (slice / top) | 4 per slice, own chains at the top | 4 of 1,620 to 1,621 / 4 of 1,908 to 1,909 and 1 of 78; 37 chains shifted | `make scan-check` | 6932617 |
+| control outputs known after reset (four-state) | none unknown | 0 of 400 cycles | `make x-check` | e059284 |
 | cells at first synthesis (slice / top) | 26,000 / 18,000 estimated | 43,351 / 46,605 | `make slice-synth joiner-synth` | c99e9f5 |
-| setup and hold at SS and FF, routed | 0 or better | not run yet | | |
+| setup and hold at SS and FF, routed, with parasitics | 0 or better | not run yet | | |
 | static IR drop (slice / top) | 0.5% / 2.5% | not run yet | | |
 | DRC, LVS, antennas | clean | not run yet | | |
 
-Open items are listed in signoff/pending, with their figures.
+The slice's utilization after placement and every check that needs a routed database are open, and are listed in signoff/pending. The port-register skew figures are trivial until the clock trees are built.
 
 ## Layout
 
@@ -47,7 +52,8 @@ The project needs the machine's `signoff` command (the sign-off checks), OpenROA
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off function checks with mutants at both levels, the slice flow through placement with its checks, and early sign-off runs at both levels |
+| `make ci` | the test command: model tests, sign-off function checks with mutants at both levels, the slice flow through placement with its floorplan, chain, placement and supply checks, the slice's scan shift, the four-state check, and early sign-off runs at both levels |
 | `make all` | both levels through placement, their reports, pictures and floorplan checks |
 | `make model` | the Murphi models (several minutes, outside CI) |
+| `make scan-check target-checks target-cases` | scan shift through every chain of both levels, and the project's own target checks with their bad cases |
 | `signoff run signoff/slice.toml`, `signoff run signoff/joiner.toml` | sign-off of each level, slice first |
