@@ -93,7 +93,7 @@ var
   -- ghost: rows that have left, by slot and tag
   left : array [slot_t] of array [tag_t] of boolean;
 
--- helpers
+-- tag order and lookups
 
 function newer(tag : tag_t; than : tag_t) : boolean;
 var difference : tag_t;
