@@ -23,19 +23,28 @@ stage = $(PYTHON) scripts/stage.py --stamp $(call stamp,$(1),$(2))
 common_tcl := flow/common/parasitics.tcl flow/common/scan.tcl flow/common/threshold.tcl
 slice_config := flow/slice/config.mk constraints/slice_func.sdc
 joiner_config := flow/joiner/config.mk constraints/joiner_func.sdc
+slice_route := $(slice_config) flow/slice/route.mk
+joiner_route := $(joiner_config) flow/joiner/route.mk
 views := $(build)/slice/views
+
+# the database that each stage leaves, by stage
+stage_odb.place := 3_place.odb
+stage_odb.cts := 4_cts.odb
+stage_odb.grt := 5_1_grt.odb
+stage_odb.final := 6_final.odb
 
 .PHONY: all slice joiner images checks
 all: slice joiner images checks
 
-slice: slice-place slice-views slice-report
-joiner: joiner-place joiner-report
-images: runs/slice_place.png runs/joiner_place.png
+slice: slice-files slice-views slice-report
+joiner: joiner-files joiner-report
+images: runs/slice_place.png runs/joiner_place.png runs/slice_route.png runs/joiner_route.png
 checks: slice-check joiner-check check-floorplan-cases
 
 # slice
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-report slice-check
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-files
+.PHONY: slice-views slice-report slice-check
 slice-synth:
 	$(call orfs,slice) do-yosys-canonicalize
 	$(call stage,slice,synth) --input $(call results,slice)/1_1_yosys_canonicalize.rtlil $(slice_config) \
@@ -50,9 +59,38 @@ slice-place: slice-floorplan
 	$(call stage,slice,place) --after $(call stamp,slice,floorplan) --input $(slice_config) $(common_tcl) \
 	  --output $(call results,slice)/3_place.odb -- $(call orfs,slice) do-place
 
-# timing views for the top, one corner a session, from the placed slice
-slice-views: slice-place
-	$(call stage,slice,views) --after $(call stamp,slice,place) --input $(slice_config) flow/slice/views.tcl \
+slice-cts: slice-place
+	$(call stage,slice,cts) --after $(call stamp,slice,place) \
+	  --input $(slice_route) flow/slice/cts_pre.tcl flow/slice/cts_post.tcl flow/common/post_cts.tcl \
+	  --output $(call results,slice)/4_cts.odb -- $(call orfs,slice) do-cts
+
+slice-grt: slice-cts
+	$(call stage,slice,grt) --after $(call stamp,slice,cts) --input $(slice_route) \
+	  --output $(call results,slice)/5_1_grt.odb -- $(call orfs,slice) do-grt
+
+slice-route: slice-grt
+	$(call stage,slice,route) --after $(call stamp,slice,grt) --input $(slice_route) \
+	  --output $(call results,slice)/5_route.odb \
+	  -- $(call orfs,slice) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-final: slice-route
+	$(call stage,slice,final) --after $(call stamp,slice,route) --input $(slice_route) \
+	  --output $(call results,slice)/6_final.odb $(call results,slice)/6_final.spef \
+	  -- $(call orfs,slice) do-finish
+
+slice-gds: slice-final
+	$(call stage,slice,gds) --after $(call stamp,slice,final) --input $(slice_route) \
+	  --output $(call results,slice)/6_final.gds -- $(call orfs,slice) do-gds
+
+# the files that sign-off reads
+slice-files: slice-gds
+	cp $(call results,slice)/1_2_yosys.v $(build)/slice/synth.v
+	cp $(call results,slice)/6_final.odb $(build)/slice/final.odb
+	cp $(call results,slice)/6_final.gds $(build)/slice/final.gds
+
+# timing views for the top, one corner a session, from the routed slice
+slice-views: slice-gds
+	$(call stage,slice,views) --after $(call stamp,slice,final) --input $(slice_route) flow/slice/views.tcl \
 	  --output $(views)/joiner_slice.lef $(views)/joiner_slice_slow.lib $(views)/joiner_slice_fast.lib \
 	    $(views)/joiner_slice_typical.lib \
 	  -- $(MAKE) --no-print-directory slice-views-run
@@ -61,14 +99,17 @@ slice-views: slice-place
 slice-views-run:
 	mkdir -p $(views)
 	for corner in slow fast typical; do \
-	  $(call orfs,slice) VIEW_CORNER=$$corner VIEW_DIR=$(views) ODB_FILE=$(call results,slice)/3_place.odb \
+	  $(call orfs,slice) VIEW_CORNER=$$corner VIEW_DIR=$(views) ODB_FILE=$(call results,slice)/6_final.odb \
+	    SPEF_FILE=$(call results,slice)/6_final.spef \
 	    run RUN_SCRIPT=$(CURDIR)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
-slice-report: slice-place
-	$(call stage,slice,report) --after $(call stamp,slice,place) --input $(slice_config) flow/common/report.tcl \
-	  --output $(build)/slice/reports/place_slow.txt $(build)/slice/reports/place_fast.txt \
-	  -- $(MAKE) --no-print-directory report-run LEVEL=slice
+slice-report: slice-place slice-final
+	for stage in place cts grt final; do \
+	  $(call stage,slice,report_$$stage) --after $(call stamp,slice,$$stage) --input $(slice_route) flow/common/report.tcl \
+	    --output $(build)/slice/reports/$${stage}_slow.txt $(build)/slice/reports/$${stage}_fast.txt \
+	    -- $(MAKE) --no-print-directory report-run LEVEL=slice STAGE=$$stage || exit 1; \
+	done
 
 slice-check: slice-place
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --level slice --config flow/slice/config.mk \
@@ -77,7 +118,8 @@ slice-check: slice-place
 
 # top
 
-.PHONY: joiner-synth joiner-floorplan joiner-place joiner-report joiner-check
+.PHONY: joiner-synth joiner-floorplan joiner-place joiner-cts joiner-grt joiner-route joiner-final joiner-gds
+.PHONY: joiner-files joiner-report joiner-check
 joiner-synth: slice-views
 	$(call orfs,joiner) SLICE_VIEWS=$(views) do-yosys-canonicalize
 	$(call stage,joiner,synth) --input $(call results,joiner)/1_1_yosys_canonicalize.rtlil $(joiner_config) \
@@ -92,20 +134,52 @@ joiner-place: joiner-floorplan
 	$(call stage,joiner,place) --after $(call stamp,joiner,floorplan) --input $(joiner_config) $(common_tcl) \
 	  --output $(call results,joiner)/3_place.odb -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-place
 
-joiner-report: joiner-place
-	$(call stage,joiner,report) --after $(call stamp,joiner,place) --input $(joiner_config) flow/common/report.tcl \
-	  --output $(build)/joiner/reports/place_slow.txt $(build)/joiner/reports/place_fast.txt \
-	  -- $(MAKE) --no-print-directory report-run LEVEL=joiner
+joiner-cts: joiner-place
+	$(call stage,joiner,cts) --after $(call stamp,joiner,place) --input $(joiner_route) flow/common/post_cts.tcl \
+	  --output $(call results,joiner)/4_cts.odb -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-cts
 
-# placed timing, one corner a session
+joiner-grt: joiner-cts
+	$(call stage,joiner,grt) --after $(call stamp,joiner,cts) --input $(joiner_route) \
+	  --output $(call results,joiner)/5_1_grt.odb -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-grt
+
+joiner-route: joiner-grt
+	$(call stage,joiner,route) --after $(call stamp,joiner,grt) --input $(joiner_route) \
+	  --output $(call results,joiner)/5_route.odb \
+	  -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+joiner-final: joiner-route
+	$(call stage,joiner,final) --after $(call stamp,joiner,route) \
+	  --input $(joiner_route) flow/joiner/final.tcl \
+	  --output $(call results,joiner)/6_final.odb $(call results,joiner)/6_final.spef \
+	  -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-finish
+
+# the slices' own GDS is merged in
+joiner-gds: joiner-final slice-files
+	$(call stage,joiner,gds) --after $(call stamp,joiner,final) $(call stamp,slice,gds) --input $(joiner_route) \
+	  --output $(call results,joiner)/6_final.gds -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-gds
+
+joiner-files: joiner-gds
+	cp $(call results,joiner)/1_2_yosys.v $(build)/joiner/synth.v
+	cp $(call results,joiner)/6_final.odb $(build)/joiner/final.odb
+	cp $(call results,joiner)/6_final.gds $(build)/joiner/final.gds
+
+joiner-report: joiner-place joiner-final
+	for stage in place cts grt final; do \
+	  $(call stage,joiner,report_$$stage) --after $(call stamp,joiner,$$stage) --input $(joiner_route) flow/common/report.tcl \
+	    --output $(build)/joiner/reports/$${stage}_slow.txt $(build)/joiner/reports/$${stage}_fast.txt \
+	    -- $(MAKE) --no-print-directory report-run LEVEL=joiner STAGE=$$stage || exit 1; \
+	done
+
+# timing of one stage, one corner a session
+STAGE ?= place
 .PHONY: report-run
 report-run:
 	mkdir -p $(build)/$(LEVEL)/reports
 	for corner in slow fast; do \
-	  $(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) REPORT_CORNER=$$corner \
-	    REPORT_FILE=$(build)/$(LEVEL)/reports/place_$$corner.txt ODB_FILE=$(call results,$(LEVEL))/3_place.odb \
-	    run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_$$corner || exit 1; \
-	  cat $(build)/$(LEVEL)/reports/place_$$corner.txt; \
+	  $(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) REPORT_CORNER=$$corner REPORT_STAGE=$(STAGE) \
+	    REPORT_FILE=$(build)/$(LEVEL)/reports/$(STAGE)_$$corner.txt ODB_FILE=$(call results,$(LEVEL))/$(stage_odb.$(STAGE)) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_$(STAGE)_$$corner || exit 1; \
+	  cat $(build)/$(LEVEL)/reports/$(STAGE)_$$corner.txt; \
 	done
 
 joiner-check: joiner-place
@@ -113,21 +187,30 @@ joiner-check: joiner-place
 	  --floorplan $(call results,joiner)/2_floorplan.odb --placed $(call results,joiner)/3_place.odb
 	ODB_FILE=$(call results,joiner)/3_place.odb $(OPENROAD) -exit -no_init flow/common/check_place.tcl
 
-# pictures of the placed levels
+# pictures of the placed and routed levels
 
 runs/slice_place.png: slice-place
 	$(call stage,slice,image) --after $(call stamp,slice,place) --input flow/common/image.tcl scripts/png_palette.py \
-	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=slice IMAGE=$@
+	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=slice STAGE=place IMAGE=$@
 
 runs/joiner_place.png: joiner-place
 	$(call stage,joiner,image) --after $(call stamp,joiner,place) --input flow/common/image.tcl scripts/png_palette.py \
-	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=joiner IMAGE=$@
+	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=joiner STAGE=place IMAGE=$@
+
+runs/slice_route.png: slice-final
+	$(call stage,slice,image_route) --after $(call stamp,slice,final) --input flow/common/image.tcl scripts/png_palette.py \
+	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=slice STAGE=final IMAGE=$@
+
+runs/joiner_route.png: joiner-final
+	$(call stage,joiner,image_route) --after $(call stamp,joiner,final) --input flow/common/image.tcl scripts/png_palette.py \
+	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=joiner STAGE=final IMAGE=$@
 
 .PHONY: image-run
 image-run:
-	$(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) IMAGE_FILE=$(CURDIR)/$(IMAGE) ODB_FILE=$(call results,$(LEVEL))/3_place.odb \
-	  run RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=image
-	$(PYTHON) scripts/png_palette.py $(IMAGE) "generated by 'make $(IMAGE)' from the placed $(LEVEL)"
+	$(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) IMAGE_FILE=$(CURDIR)/$(IMAGE) IMAGE_STAGE=$(STAGE) \
+	  ODB_FILE=$(call results,$(LEVEL))/$(stage_odb.$(STAGE)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=image_$(STAGE)
+	$(PYTHON) scripts/png_palette.py $(IMAGE) "generated by 'make $(IMAGE)' from the $(if $(filter place,$(STAGE)),placed,routed) $(LEVEL)"
 
 # the floorplan check must refuse each bad case, for the reason that the case names
 .PHONY: check-floorplan-cases

@@ -54,3 +54,6 @@ export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/threshold.tcl
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+
+# clock tree and routing
+include $(FLOW_DIR)/joiner/route.mk

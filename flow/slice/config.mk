@@ -51,3 +51,6 @@ export MAX_ROUTING_LAYER = M6
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/threshold.tcl
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+
+# clock tree and routing
+include $(FLOW_DIR)/slice/route.mk
