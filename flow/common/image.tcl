@@ -16,6 +16,11 @@ gui::show {
   foreach layer $::image_layers {
     gui::set_display_controls "Layers/$layer" visible true
   }
+  if {[llength $::image_layers] > 2} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+  }
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Blockages/*" visible true

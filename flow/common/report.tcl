@@ -21,7 +21,7 @@ set paths [file rootname $report].paths
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# instances by kind: taps and fill apart, macros apart
+# instances by kind: taps apart, filler cells left out, macros apart
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[string match TAPCELL* $name]} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
