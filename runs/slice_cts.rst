@@ -1,7 +1,8 @@
 Slice clock tree
 ================
 
-Run: ``make slice-cts NUM_CORES=8`` (2 min 26 s), then ``make report-run LEVEL=slice STAGE=cts``.
+Runs: ``make slice-cts NUM_CORES=8`` (2 min 26 s), then ``make report-run LEVEL=slice STAGE=cts``;
+later the same with the regfiles on buffers of their own (see the last section).
 
 The tree was built on the placed slice with the regfiles' ten clock pins held out
 of it, and each pin was then hung on the nearest leaf of the register tree. Timing was
@@ -64,3 +65,30 @@ SLVT                         19.4%
 
 Against placement (ideal clocks: +89 ps setup at SS, -12.9 ps hold at FF,
 41,555 cells), the tree and its repair cost 5,582 cells, 4,502 of them hold buffers.
+
+Regfiles on buffers of their own
+--------------------------------
+
+Sign-off of the first routed slice found six register clock pins over the
+clock-slew limit at TT (88.8 ps at ``stage_error[4]$_DFFE_PP_/CLK``, limit
+60). All six were on the three leaves that the regfiles had been hung on, and a
+check of the routed database showed why::
+
+    stage_error[4]$_DFFE_PP_/CLK     88.8 net clknet_leaf_11_clk_regs driver clkbuf_leaf_11_clk_regs/Y loads 15
+    u_regfile_data_1/u_macro/rclk   222.0 net clknet_leaf_11_clk_regs driver clkbuf_leaf_11_clk_regs/Y loads 15
+
+The nearest leaf driver was 31 to 63 um from the pins, and the wire and the two
+clock pins of each macro loaded it. Each regfile now gets a copy of the leaf
+buffer beside its pins, on the leaf buffer's own input net, so it is clocked at
+the leaf's level and the leaves keep their load::
+
+    [INFO FLW-0965] u_regfile_data_1/u_macro clocked by clkbuf_regfile_1 from clknet_3_1_0_clk_regs, whose leaf clkbuf_leaf_11_clk_regs is 63.1 um away
+    worst slack max -76.5
+    worst slack min -77.0
+    [INFO RSZ-0046] Found 2769 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3227 hold buffers.
+    worst slack max 3.3
+    worst slack min 19.6
+
+The worst hold miss before repair went from -140.4 to -77.0 ps, and the repair
+needed 3,227 hold buffers instead of 4,502.
