@@ -72,3 +72,28 @@ SLVT                         19.0%
 Setup is only just met at SS, on a register-to-register path, and hold at FF
 has 9.7 ps. With no overflow and timing met at both corners, detailed routing
 was started.
+
+With the regfiles on their own clock buffers
+--------------------------------------------
+
+After the change described in runs/slice_cts.rst, global route ran again on the
+new tree (``make slice-files slice-views``)::
+
+    Total          1730569        384725           22.23%             0 /  0 /  0
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 149 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 129 hold buffers.
+
+============================ ========= =========
+figure                       SS        FF
+============================ ========= =========
+setup WNS (ps)               +13.0     +200.7
+hold WNS (ps)                +39.8     +10.4
+mean clock arrival (ps)      367.9     214.6
+cells                        46,623
+utilization                  56.7%
+SLVT                         19.6%
+============================ ========= =========
+
+Against the first tree, the slice has 1,498 fewer cells and 12 ps more setup
+slack at global route.
