@@ -61,3 +61,43 @@ The views keep the clock-tree-path arcs of the routed tree (224 to 381 ps at SS,
 zero, which catches views with the arcs zeroed as before. It does not catch views
 written from a database without a tree, whose arcs measure the unbuffered clock
 nets instead.
+
+With the regfiles on their own clock buffers
+--------------------------------------------
+
+The slice was routed again after the change described in runs/slice_cts.rst
+(``make slice-files slice-views``, detailed route 22 min 29 s)::
+
+    [INFO DRT-0199]   Number of violations = 12558.
+    [INFO DRT-0199]   Number of violations = 1612.
+    [INFO DRT-0199]   Number of violations = 1024.
+    [INFO DRT-0199]   Number of violations = 22.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 223109 um.
+    Total number of vias = 454670.
+    [INFO FLW-0951] slow min insertion delay 223.87030
+    [INFO FLW-0951] slow max insertion delay 309.32706
+    [INFO FLW-0951] fast min insertion delay 143.71292
+    [INFO FLW-0951] fast max insertion delay 207.48128
+
+============================ ========= =========
+figure                       SS        FF
+============================ ========= =========
+setup WNS (ps)               +43.8     +217.8
+hold WNS (ps)                +39.1     +6.5
+worst register to register   +63.7     +512.5
+worst input to register      +65.5
+worst register to output     +86.5     +289.8
+worst into the regfiles      +186.8    +583.7
+mean clock arrival (ps)      323.9     191.7
+cells (no filler or tap)     46,623
+utilization                  56.7%
+SLVT                         19.6%
+============================ ========= =========
+
+Setup gained 30 ps on the first routed slice, mostly on the paths into the
+regfiles, whose clock now arrives at the leaves' level. The spread of the
+views' insertion delay at SS fell from 157 to 85 ps. No register or regfile
+clock pin is above 55 ps of slew at TT in a check of the routed database with
+its extracted parasitics. Hold at FF (6.5 ps) is still the slice's thinnest
+margin. The picture runs/slice_route.png is of this database.
