@@ -86,7 +86,7 @@ figure                       SS        FF
 setup WNS (ps)               +43.8     +217.8
 hold WNS (ps)                +39.1     +6.5
 worst register to register   +63.7     +512.5
-worst input to register      +65.5
+worst input to register      +65.5     +236.7
 worst register to output     +86.5     +289.8
 worst into the regfiles      +186.8    +583.7
 mean clock arrival (ps)      323.9     191.7
