@@ -36,3 +36,18 @@ rails and the M5 straps that cross them. The grid was not changed here.
 **record**, no row for this run in runs/signoff.csv::
 
     error run: runs/signoff.csv has no row for slice: run once with --record, and commit it
+
+Second run
+----------
+
+Run: ``signoff run signoff/slice.toml -j 8`` on the slice routed again with the
+regfiles on buffers of their own, 10 minutes. Verdict::
+
+    SIGNOFF FAIL slice (not signed off): 25 passed; failed: structure, ir, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    figures: ... setup_slack_ns=0.02623 hold_slack_ns=0.013029 ...
+
+The clocks check now passes (10 of 10). Structure and record fail as before.
+The drop is a little worse on VDD, at the new clock buffer beside data macro 2::
+
+    fail drop/VDD: 0.71457 % (at most 0.5), 5 mV at clkbuf_regfile_2 (74.844, 100.17)
+    fail drop/VSS: 1.0261 % (at most 0.5), 7.18 mV at u_regfile_data_2/u_macro (81.14, 85.008)
