@@ -23,19 +23,28 @@ stage = $(PYTHON) scripts/stage.py --stamp $(call stamp,$(1),$(2))
 common_tcl := flow/common/parasitics.tcl flow/common/scan.tcl flow/common/threshold.tcl
 slice_config := flow/slice/config.mk constraints/slice_func.sdc
 joiner_config := flow/joiner/config.mk constraints/joiner_func.sdc
+slice_route := $(slice_config) flow/slice/route.mk
+joiner_route := $(joiner_config) flow/joiner/route.mk
 views := $(build)/slice/views
+
+# the database that each stage leaves, by stage
+stage_odb.place := 3_place.odb
+stage_odb.cts := 4_cts.odb
+stage_odb.grt := 5_1_grt.odb
+stage_odb.final := 6_final.odb
 
 .PHONY: all slice joiner images checks
 all: slice joiner images checks
 
-slice: slice-place slice-views slice-report
-joiner: joiner-place joiner-report
-images: runs/slice_place.png runs/joiner_place.png
+slice: slice-files slice-views slice-report
+joiner: joiner-files joiner-report
+images: runs/slice_place.png runs/joiner_place.png runs/slice_route.png runs/joiner_route.png
 checks: slice-check joiner-check check-floorplan-cases
 
 # slice
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-report slice-check
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-gds slice-files
+.PHONY: slice-views slice-report slice-check
 slice-synth:
 	$(call orfs,slice) do-yosys-canonicalize
 	$(call stage,slice,synth) --input $(call results,slice)/1_1_yosys_canonicalize.rtlil $(slice_config) \
@@ -51,25 +60,62 @@ slice-place: slice-floorplan
 	  flow/slice/stitch.tcl --output $(call results,slice)/3_place.odb $(call results,slice)/scan_chains.tsv \
 	  -- $(call orfs,slice) do-place
 
-# timing views for the top, one corner a session, from the placed slice
-slice-views: slice-place
-	$(call stage,slice,views) --after $(call stamp,slice,place) --input $(slice_config) flow/slice/views.tcl \
+slice-cts: slice-place
+	$(call stage,slice,cts) --after $(call stamp,slice,place) \
+	  --input $(slice_route) flow/slice/cts_pre.tcl flow/slice/cts_post.tcl flow/common/post_cts.tcl \
+	  --output $(call results,slice)/4_cts.odb -- $(call orfs,slice) do-cts
+
+slice-grt: slice-cts
+	$(call stage,slice,grt) --after $(call stamp,slice,cts) --input $(slice_route) \
+	  --output $(call results,slice)/5_1_grt.odb -- $(call orfs,slice) do-grt
+
+slice-route: slice-grt
+	$(call stage,slice,route) --after $(call stamp,slice,grt) --input $(slice_route) \
+	  --output $(call results,slice)/5_route.odb \
+	  -- $(call orfs,slice) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-final: slice-route
+	$(call stage,slice,final) --after $(call stamp,slice,route) --input $(slice_route) \
+	  --output $(call results,slice)/6_final.odb $(call results,slice)/6_final.spef \
+	  -- $(call orfs,slice) do-finish
+
+slice-gds: slice-final
+	$(call stage,slice,gds) --after $(call stamp,slice,final) --input $(slice_route) \
+	  --output $(call results,slice)/6_final.gds -- $(call orfs,slice) do-gds
+
+# the files that sign-off reads
+slice-files: slice-gds
+	cp $(call results,slice)/1_2_yosys.v $(build)/slice/synth.v
+	cp $(call results,slice)/6_final.odb $(build)/slice/final.odb
+	cp $(call results,slice)/6_final.gds $(build)/slice/final.gds
+
+# timing views for the top, one corner a session, from the routed slice; CI,
+# which stops at placement, writes them from the placed slice
+VIEWS_FROM ?= final
+views_odb.place := 3_place.odb
+views_odb.final := 6_final.odb
+views_spef.final := SPEF_FILE=$(call results,slice)/6_final.spef
+
+slice-views: slice-$(VIEWS_FROM)
+	$(call stage,slice,views) --after $(call stamp,slice,$(VIEWS_FROM)) --input $(slice_route) flow/slice/views.tcl \
 	  --output $(views)/joiner_slice.lef $(views)/joiner_slice_slow.lib $(views)/joiner_slice_fast.lib \
 	    $(views)/joiner_slice_typical.lib \
-	  -- $(MAKE) --no-print-directory slice-views-run
+	  -- $(MAKE) --no-print-directory slice-views-run VIEWS_FROM=$(VIEWS_FROM)
 
 .PHONY: slice-views-run
 slice-views-run:
 	mkdir -p $(views)
 	for corner in slow fast typical; do \
-	  $(call orfs,slice) VIEW_CORNER=$$corner VIEW_DIR=$(views) ODB_FILE=$(call results,slice)/3_place.odb \
-	    run RUN_SCRIPT=$(CURDIR)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	  $(call orfs,slice) VIEW_CORNER=$$corner VIEW_DIR=$(views) ODB_FILE=$(call results,slice)/$(views_odb.$(VIEWS_FROM)) \
+	    $(views_spef.$(VIEWS_FROM)) run RUN_SCRIPT=$(CURDIR)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
-slice-report: slice-place
-	$(call stage,slice,report) --after $(call stamp,slice,place) --input $(slice_config) flow/common/report.tcl \
-	  --output $(build)/slice/reports/place_slow.txt $(build)/slice/reports/place_fast.txt \
-	  -- $(MAKE) --no-print-directory report-run LEVEL=slice
+slice-report: slice-place slice-final
+	for stage in place cts grt final; do \
+	  $(call stage,slice,report_$$stage) --after $(call stamp,slice,$$stage) --input $(slice_route) flow/common/report.tcl \
+	    --output $(build)/slice/reports/$${stage}_slow.txt $(build)/slice/reports/$${stage}_fast.txt \
+	    -- $(MAKE) --no-print-directory report-run LEVEL=slice STAGE=$$stage || exit 1; \
+	done
 
 slice-check: slice-place
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan.py --level slice --config flow/slice/config.mk \
@@ -78,7 +124,8 @@ slice-check: slice-place
 
 # top
 
-.PHONY: joiner-synth joiner-floorplan joiner-place joiner-report joiner-check
+.PHONY: joiner-synth joiner-floorplan joiner-place joiner-cts joiner-grt joiner-route joiner-final joiner-gds
+.PHONY: joiner-files joiner-report joiner-check
 joiner-synth: slice-views
 	$(call orfs,joiner) SLICE_VIEWS=$(views) do-yosys-canonicalize
 	$(call stage,joiner,synth) --input $(call results,joiner)/1_1_yosys_canonicalize.rtlil $(joiner_config) \
@@ -94,20 +141,59 @@ joiner-place: joiner-floorplan
 	  flow/joiner/stitch.tcl --output $(call results,joiner)/3_place.odb $(call results,joiner)/scan_chains.tsv \
 	  -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-place
 
-joiner-report: joiner-place
-	$(call stage,joiner,report) --after $(call stamp,joiner,place) --input $(joiner_config) flow/common/report.tcl \
-	  --output $(build)/joiner/reports/place_slow.txt $(build)/joiner/reports/place_fast.txt \
-	  -- $(MAKE) --no-print-directory report-run LEVEL=joiner
+joiner-cts: joiner-place
+	$(call stage,joiner,cts) --after $(call stamp,joiner,place) --input $(joiner_route) flow/common/post_cts.tcl \
+	  flow/joiner/cts_pre.tcl flow/joiner/cts_post.tcl flow/joiner/clock_balance.tcl \
+	  --output $(call results,joiner)/4_cts.odb -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-cts
 
-# placed timing, one corner a session
+joiner-grt: joiner-cts
+	$(call stage,joiner,grt) --after $(call stamp,joiner,cts) --input $(joiner_route) \
+	  --output $(call results,joiner)/5_1_grt.odb -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-grt
+
+joiner-route: joiner-grt
+	$(call stage,joiner,route) --after $(call stamp,joiner,grt) --input $(joiner_route) \
+	  --output $(call results,joiner)/5_route.odb \
+	  -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+joiner-final: joiner-route
+	$(call stage,joiner,final) --after $(call stamp,joiner,route) \
+	  --input $(joiner_route) flow/joiner/final.tcl \
+	  --output $(call results,joiner)/6_final.odb $(call results,joiner)/6_final.spef \
+	  -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-finish
+
+# the slices' own GDS is merged in
+joiner-gds: joiner-final slice-files
+	$(call stage,joiner,gds) --after $(call stamp,joiner,final) $(call stamp,slice,gds) --input $(joiner_route) \
+	  --output $(call results,joiner)/6_final.gds -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-gds
+
+# the top's supply bumps, as sign-off's power sources, from its floorplan
+.PHONY: joiner-bumps
+joiner-bumps: joiner-floorplan
+	$(OPENROAD) -python -exit -no_init scripts/bumps.py --floorplan $(call results,joiner)/2_floorplan.odb \
+	  --output signoff/joiner_bumps.toml
+
+joiner-files: joiner-gds joiner-bumps
+	cp $(call results,joiner)/1_2_yosys.v $(build)/joiner/synth.v
+	cp $(call results,joiner)/6_final.odb $(build)/joiner/final.odb
+	cp $(call results,joiner)/6_final.gds $(build)/joiner/final.gds
+
+joiner-report: joiner-place joiner-final
+	for stage in place cts grt final; do \
+	  $(call stage,joiner,report_$$stage) --after $(call stamp,joiner,$$stage) --input $(joiner_route) flow/common/report.tcl \
+	    --output $(build)/joiner/reports/$${stage}_slow.txt $(build)/joiner/reports/$${stage}_fast.txt \
+	    -- $(MAKE) --no-print-directory report-run LEVEL=joiner STAGE=$$stage || exit 1; \
+	done
+
+# timing of one stage, one corner a session
+STAGE ?= place
 .PHONY: report-run
 report-run:
 	mkdir -p $(build)/$(LEVEL)/reports
 	for corner in slow fast; do \
-	  $(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) REPORT_CORNER=$$corner \
-	    REPORT_FILE=$(build)/$(LEVEL)/reports/place_$$corner.txt ODB_FILE=$(call results,$(LEVEL))/3_place.odb \
-	    run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_$$corner || exit 1; \
-	  cat $(build)/$(LEVEL)/reports/place_$$corner.txt; \
+	  $(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) REPORT_CORNER=$$corner REPORT_STAGE=$(STAGE) \
+	    REPORT_FILE=$(build)/$(LEVEL)/reports/$(STAGE)_$$corner.txt ODB_FILE=$(call results,$(LEVEL))/$(stage_odb.$(STAGE)) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_$(STAGE)_$$corner || exit 1; \
+	  cat $(build)/$(LEVEL)/reports/$(STAGE)_$$corner.txt; \
 	done
 
 joiner-check: joiner-place
@@ -115,21 +201,30 @@ joiner-check: joiner-place
 	  --floorplan $(call results,joiner)/2_floorplan.odb --placed $(call results,joiner)/3_place.odb
 	ODB_FILE=$(call results,joiner)/3_place.odb $(OPENROAD) -exit -no_init flow/common/check_place.tcl
 
-# pictures of the placed levels
+# pictures of the placed and routed levels
 
 runs/slice_place.png: slice-place
 	$(call stage,slice,image) --after $(call stamp,slice,place) --input flow/common/image.tcl scripts/png_palette.py \
-	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=slice IMAGE=$@
+	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=slice STAGE=place IMAGE=$@
 
 runs/joiner_place.png: joiner-place
 	$(call stage,joiner,image) --after $(call stamp,joiner,place) --input flow/common/image.tcl scripts/png_palette.py \
-	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=joiner IMAGE=$@
+	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=joiner STAGE=place IMAGE=$@
+
+runs/slice_route.png: slice-final
+	$(call stage,slice,image_route) --after $(call stamp,slice,final) --input flow/common/image.tcl scripts/png_palette.py \
+	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=slice STAGE=final IMAGE=$@
+
+runs/joiner_route.png: joiner-final
+	$(call stage,joiner,image_route) --after $(call stamp,joiner,final) --input flow/common/image.tcl scripts/png_palette.py \
+	  --output $@ -- $(MAKE) --no-print-directory image-run LEVEL=joiner STAGE=final IMAGE=$@
 
 .PHONY: image-run
 image-run:
-	$(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) IMAGE_FILE=$(CURDIR)/$(IMAGE) ODB_FILE=$(call results,$(LEVEL))/3_place.odb \
-	  run RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=image
-	$(PYTHON) scripts/png_palette.py $(IMAGE) "generated by 'make $(IMAGE)' from the placed $(LEVEL)"
+	$(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) IMAGE_FILE=$(CURDIR)/$(IMAGE) IMAGE_STAGE=$(STAGE) \
+	  ODB_FILE=$(call results,$(LEVEL))/$(stage_odb.$(STAGE)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/image.tcl RUN_LOG_NAME_STEM=image_$(STAGE)
+	$(PYTHON) scripts/png_palette.py $(IMAGE) "generated by 'make $(IMAGE)' from the $(if $(filter place,$(STAGE)),placed,routed) $(LEVEL)"
 
 # the floorplan check must refuse each bad case, for the reason that the case names
 .PHONY: check-floorplan-cases
@@ -193,8 +288,9 @@ x-check-cases:
 	cat $(build)/xcheck/axil_idle.log
 	grep -q "axil_awready" $(build)/xcheck/axil_idle.log
 
-# targets that signoff does not measure: slice utilization and the top's channels,
-# SLVT share and port-register skew at each level, then their bad cases
+# targets that signoff does not measure: slice utilization and the top's channels
+# on the placed database, SLVT share and port-register skew at each level on the
+# stage named, then their bad cases
 .PHONY: target-checks target-cases target-run
 target_stage ?= 3_place
 
@@ -205,7 +301,7 @@ target-checks: slice-place joiner-place
 # every check runs, and the target fails if any of them failed
 target-run:
 	status=0; \
-	LEVEL=$(LEVEL) ODB_FILE=$(call results,$(LEVEL))/$(target_stage).odb $(OPENROAD) -exit -no_init scripts/check_utilization.tcl || status=1; \
+	LEVEL=$(LEVEL) ODB_FILE=$(call results,$(LEVEL))/3_place.odb $(OPENROAD) -exit -no_init scripts/check_utilization.tcl || status=1; \
 	ODB_FILE=$(call results,$(LEVEL))/$(target_stage).odb $(OPENROAD) -exit -no_init scripts/check_slvt.tcl || status=1; \
 	$(call orfs,$(LEVEL)) SLICE_VIEWS=$(views) ODB_FILE=$(call results,$(LEVEL))/$(target_stage).odb \
 	  run RUN_SCRIPT=$(CURDIR)/scripts/check_port_skew.tcl RUN_LOG_NAME_STEM=port_skew > $(build)/$(LEVEL)/port_skew.log 2>&1 || status=1; \
@@ -231,19 +327,54 @@ target-cases: slice-place joiner-place
 	fi
 	grep "^FAIL  clk" $(build)/slice/case.log
 
+# flat timing across the hierarchy: both final netlists, the top linked through
+# the slice's netlist, each slice's parasitics read at its instance path, one
+# corner a session
+.PHONY: flat-timing
+flat_dir := $(build)/flat
+flat_libs = $(shell $(call orfs,slice) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+
+flat-timing: slice-final joiner-final
+	mkdir -p $(flat_dir)
+	for corner in slow fast; do \
+	  libs="$$(case $$corner in slow) echo '$(call flat_libs,SLOW)';; fast) echo '$(call flat_libs,FAST)';; esac)"; \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	    FLAT_SLICE_NETLIST=$(call results,slice)/6_final.v FLAT_SLICE_SPEF=$(call results,slice)/6_final.spef \
+	    FLAT_TOP_NETLIST=$(call results,joiner)/6_final.v FLAT_TOP_SPEF=$(call results,joiner)/6_final.spef \
+	    FLAT_SDC=$(CURDIR)/constraints/joiner_func.sdc FLAT_REPORT=$(flat_dir)/$$corner.txt \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(flat_dir)/$$corner.log 2>&1 || { tail -20 $(flat_dir)/$$corner.log; exit 1; }; \
+	  grep -q "^hold_wns_ps" $(flat_dir)/$$corner.txt || { echo "flat timing: no figures for $$corner"; exit 1; }; \
+	  cat $(flat_dir)/$$corner.txt; \
+	done
+
+# release: every level from the checkout to GDS, the sign-off command on each,
+# then the project's own checks on the final databases; every step runs, and the
+# target fails if any did
+SIGNOFF_FLAGS ?=
+.PHONY: signoff
+signoff: slice-files slice-views joiner-files
+	status=0; \
+	signoff run signoff/slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/joiner.toml $(SIGNOFF_FLAGS) || status=1; \
+	for target in scan-check x-check x-check-cases target-checks target-cases flat-timing \
+	    slice-check joiner-check check-floorplan-cases; do \
+	  $(MAKE) --no-print-directory $$target scan_stage=6_final target_stage=6_final || { echo "FAIL  $$target"; status=1; }; \
+	done; \
+	exit $$status
+
 # checks of every landing
 
 .PHONY: ci ci-function ci-flow model-tests model early-slice early-joiner
 ci:
 	mkdir -p $(build)
 	$(MAKE) --no-print-directory ci-function > $(build)/ci-function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	$(MAKE) --no-print-directory ci-flow VIEWS_FROM=place; flow=$$?; \
 	wait $$function; function_status=$$?; cat $(build)/ci-function.log; \
 	test $$flow -eq 0 && test $$function_status -eq 0
 
 ci-function: model-tests
-	signoff run signoff/slice.toml --only lock,design,bench,mutants --out $(build)/ci/slice
-	signoff run signoff/joiner.toml --only lock,design,bench,mutants --out $(build)/ci/joiner
+	signoff run signoff/slice.toml --only lock,design,bench,mutants,coverage --out $(build)/ci/slice
+	signoff run signoff/joiner.toml --only lock,design,bench,mutants,coverage --out $(build)/ci/joiner
 
 ci-flow: slice-check check-floorplan-cases scan-check-slice scan-check-cut x-check x-check-cases early-slice early-joiner
 

@@ -2,13 +2,19 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
-read_sdc $::env(SDC_FILE)
 
 # ideal clocks until the tree is built, whose buffers the tree builder names clkbuf_*
 set built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+set ::clock_tree_built $built
+read_sdc $::env(SDC_FILE)
 if {$built} {
   source $::env(LAYER_PARASITICS_FILE)
-  estimate_parasitics -placement
+  set spef [file rootname $::env(ODB_FILE)].spef
+  if {[file exists $spef]} {
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
   set_propagated_clock [all_clocks]
 } else {
   unset_propagated_clock [all_clocks]

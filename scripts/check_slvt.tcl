@@ -3,12 +3,13 @@ if {[info exists ::env(CASE)]} {
   source $::env(CASE)
 }
 
-# standard cells only: macros and taps aside
+# standard cells only: macros, taps and filler cells aside
 set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+      || [string match DECAP* [$master getName]]} {
     continue
   }
   incr cells

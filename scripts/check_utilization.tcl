@@ -11,6 +11,9 @@ if {$::env(LEVEL) eq "slice"} {
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+      continue
+    }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
   set core [$block getCoreArea]

@@ -1,4 +1,4 @@
-include = "signoff/joiner.limits.toml"
+include = ["signoff/joiner.limits.toml", "signoff/joiner_bumps.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 patience = 4

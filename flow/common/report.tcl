@@ -3,16 +3,25 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
+
+# from the tree on, clocks are propagated and the port budgets follow the tree
+set stage $::env(REPORT_STAGE)
+set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+switch $stage {
+  place - cts { estimate_parasitics -placement }
+  grt { estimate_parasitics -global_routing }
+  final { read_spef [file rootname $::env(ODB_FILE)].spef }
+  default { utl::error FLW 931 "unknown stage $stage" }
+}
 
 set report $::env(REPORT_FILE)
 set paths [file rootname $report].paths
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# instances by kind: taps and fill apart, macros apart
+# instances by kind: taps apart, filler cells left out, macros apart
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
@@ -29,6 +38,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[string match TAPCELL* $name]} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
+    continue
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -42,6 +53,7 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 set out [open $report w]
+puts $out "stage $stage"
 puts $out "corner $corner"
 puts $out [format "cells %d" $cells]
 puts $out [format "cell_area_um2 %.1f" $cell_area]
@@ -56,6 +68,9 @@ puts $out [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd ma
 puts $out [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $out [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $out [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $out [format "clock_mean_arrival_ps %.1f" [mean_clock_arrival clk]]
+puts $out "setup_violations [sta::endpoint_violation_count max]"
+puts $out "hold_violations [sta::endpoint_violation_count min]"
 
 # worst setup slack by kind of path, macros apart
 proc worst_setup {args} {

@@ -55,3 +55,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/joiner/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/threshold.tcl
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+
+# clock tree and routing
+include $(FLOW_DIR)/joiner/route.mk

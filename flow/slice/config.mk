@@ -35,7 +35,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(REGFILE_LIB)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
 
 # floorplan
-export CORE_UTILIZATION = 53
+# placement repair leaves about 2.6% less cell area than synthesis gave, so the
+# outline is drawn at 54.5% of the synthesised area for 53% once placed
+export CORE_UTILIZATION = 54.5
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN = 1.08
 export MACRO_ROWS_HALO_X = 1.08
@@ -52,3 +54,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/slice/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/threshold.tcl
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+
+# clock tree and routing
+include $(FLOW_DIR)/slice/route.mk

@@ -1,0 +1,12 @@
+# clock tree; the slices' clock pins get a tree of their own, balanced with the
+# insertion delay of their views, and timing is repaired after the tree as in
+# the slice
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/joiner/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/joiner/cts_post.tcl
+
+# finishing: filler cells only, as in the slice, and the slices' layout merged in
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/../final.gds
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/joiner/final.tcl
