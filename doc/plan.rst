@@ -248,13 +248,26 @@ The top routes M1 to M7. Its grid joins the slices' M6 straps with M7 straps, un
 Clocks and test
 ---------------
 
-Each level has its own clock tree. In the slice, the macros' clock pins are joined to the register tree after it is built, so that the macros are clocked with the registers that feed and read them. The top's tree balances its own registers against the slices' clock pins, using the insertion delay of the slice's timing views.
+Each level has its own clock tree. In the slice, the macros' clock pins are taken off the clock before the tree is built. Each regfile then gets a clock buffer of its own beside its pins, fed from the net above the nearest leaf that clocks registers of the same clock, so that the macros are clocked with the registers that feed and read them.
+
+At the top, the tree builder would put the slices' clock pins in one group with the clock gates and pad the whole register tree to that group's latency. The slices' clock pins are therefore also held out, and get a tree of their own once the register tree is built: a binary tree of buffers from the clock port along the south edge of the row, with a repeater every 100 um. Three groups are then balanced by delay buffers at their roots: the top's `clk` registers, the slices' registers (the clock pin's arrival plus the mean of the insertion delays that the slow view gives), and the `aclk` registers, which are timed with `clk` as one clock.
 
 Clock gates (`ICGx1_ASAP7_75t_R` behind the wrapper `joiner_clock_gate`) enable each wide register group by its valid bit and the hold. Their test enable is `scan_en`.
 
-Scan is inserted on the placed database by the project's own script: plain flops are swapped for scan flops, and chains are stitched by location. Each slice has four chains, and the top has four chains of `clk` registers and one of `aclk` registers, each on its own `scan_in` and `scan_out` bit.
+Scan is inserted on the placed database by the project's own script: plain flops are swapped for scan flops, and chains are stitched by location. Each slice has four chains, and the top has four chains of `clk` registers and one of `aclk` registers, each on its own `scan_in` and `scan_out` bit. Within each stretch of a chain, the flops behind one clock gate follow each other, because gated and free registers are clocked up to 50 ps apart and a chain that alternated between them needed a hold buffer on most links. `scan_en` is left free in the flow, so that the shift paths get their hold repair with the functional ones.
 
 Second revision
 ---------------
 
-The second revision drops a beat whose plane bit is already set in its slot's mask, including against beats in flight (the compare uses the mask that the bypass carries), turns its fold enable and write off, and raises a sticky status bit at the top. This revision reserves for it spare cells beside the mask compare and the fold enable and near the top's status registers, spare flops on existing `clk` leaves, a free place on the slice's west edge for `sts_replay`, and STATUS bit 4.
+The second revision drops a beat whose plane bit is already set in its slot's mask, including against beats in flight (the compare uses the mask that the bypass carries), turns its fold enable and write off, and raises a sticky status bit at the top. This revision reserves for it a free place on the slice's west edge for `sts_replay`, STATUS bit 4, and spare cells, which the flow places after global placement with their inputs tied low.
+
+========= ================================================= ====================================================
+level     spare cells                                       placed beside
+========= ================================================= ====================================================
+slice     56 gates (NAND2, NOR2, INV, AND2, OR2, XOR2,      the check stage's tag and mask compare
+          AO22, OAI21) and 4 scan flops on `clk`
+top       12 gates (NAND2, NOR2, INV, AND2, OR2) and 2      the configuration and status registers
+          scan flops on `clk`
+========= ================================================= ====================================================
+
+The spare flops are on the clock when the tree is built and are stitched into the chains, so a flop taken up by the change is already on a `clk` leaf and in a chain.

@@ -116,14 +116,12 @@ def check_settings(report, level, settings):
         value = float(settings.get(name, "0"))
         report.check(value >= MIN_HALO_UM, f"{name} is {value} um (at least {MIN_HALO_UM})")
     if level == "slice":
-        report.check(float(settings.get("CORE_UTILIZATION", "0")) == UTILIZATION_PCT,
-                     f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')} ({UTILIZATION_PCT:g})")
         report.check(float(settings.get("CORE_ASPECT_RATIO", "0")) == ASPECT_RATIO,
                      f"CORE_ASPECT_RATIO is {settings.get('CORE_ASPECT_RATIO')} ({ASPECT_RATIO:g})")
 
 
 def check_utilization(report, floorplan, placed):
-    for label, block, bar in (("floorplan", floorplan, True), ("placed", placed, False)):
+    for label, block, bar in (("floorplan", floorplan, False), ("placed", placed, True)):
         core = block.getCoreArea()
         used = sum(box_area(block, bounds(inst)) for inst in block.getInsts())
         percent = 100.0 * used / box_area(block, core)

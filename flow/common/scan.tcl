@@ -127,11 +127,21 @@ proc scan_output_net {flop} {
 # the flops of one clock cut into bands of equal count from south to north, one a
 # chain, and each band walked in an even number of stripes, so that every chain
 # starts and ends at the west edge, where the scan pins are
+#
+# Within a stripe the flops behind one clock gate follow each other. The tree
+# clocks gated and free registers up to 50 ps apart, and a chain that hopped
+# between them by location alone needed a hold buffer on most of its links.
 proc scan_order {flops chains} {
   set points {}
+  set groups {}
   foreach flop $flops {
     set box [$flop getBBox]
-    lappend points [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set clock_net [[[$flop findITerm CLK] getNet] getName]
+    if {![dict exists $groups $clock_net]} {
+      dict set groups $clock_net [dict size $groups]
+    }
+    lappend points [list $flop [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [dict get $groups $clock_net]]
   }
   set points [lsort -integer -index 2 $points]
   set xs [lmap point $points {lindex $point 1}]
@@ -151,13 +161,25 @@ proc scan_order {flops chains} {
     set bottom [lindex $band 0 2]
     set height [expr {max(1, [lindex $band end 2] - $bottom)}]
     set stripes [expr {2 * max(1, round($height / $stripe / 2.0))}]
+    # each gate's flops in a stripe are walked together, the gates in the order of
+    # their mean position along the stripe's direction
     set keyed {}
     foreach point $band {
-      lassign $point flop x y
+      lassign $point flop x y group
       set index [expr {min($stripes - 1, int(double($y - $bottom) / $height * $stripes))}]
-      lappend keyed [list $flop $index [expr {$index % 2 ? -$x : $x}]]
+      set along [expr {$index % 2 ? -$x : $x}]
+      dict lappend positions [list $index $group] $along
+      lappend keyed [list $flop $index $group $along]
     }
-    lappend bands [lmap point [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $point 0}]
+    set ranked {}
+    foreach point $keyed {
+      lassign $point flop index group along
+      set members [dict get $positions [list $index $group]]
+      set mean [expr {[tcl::mathop::+ {*}$members] / [llength $members]}]
+      lappend ranked [list $flop $index $mean $along]
+    }
+    unset positions
+    lappend bands [lmap point [lsort -integer -index 1 [lsort -real -index 2 [lsort -integer -index 3 $ranked]]] {lindex $point 0}]
   }
   return $bands
 }

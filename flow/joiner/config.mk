@@ -53,7 +53,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/joiner/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/threshold.tcl
-export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and routing

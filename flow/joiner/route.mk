@@ -3,6 +3,11 @@
 # the slice
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired to 10 ps beyond the constraints' 8 ps of uncertainty: flat
+# timing reads hold inside a partition a few ps worse than the partition alone.
+# At 20 ps the slice took over 9,000 hold buffers and stopped (RSZ-0060).
+export HOLD_SLACK_MARGIN = 10
 export PRE_CTS_TCL = $(FLOW_DIR)/joiner/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/joiner/cts_post.tcl
 

@@ -52,7 +52,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/slice/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/threshold.tcl
-export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
 # clock tree and routing
