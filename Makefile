@@ -20,7 +20,7 @@ results = $(build)/$(1)/results/asap7/$(1)/base
 stamp = $(build)/$(1)/stamps/$(2)
 stage = $(PYTHON) scripts/stage.py --stamp $(call stamp,$(1),$(2))
 
-common_tcl := flow/common/parasitics.tcl flow/common/scan.tcl flow/common/threshold.tcl
+common_tcl := flow/common/parasitics.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/threshold.tcl
 slice_config := flow/slice/config.mk constraints/slice_func.sdc
 joiner_config := flow/joiner/config.mk constraints/joiner_func.sdc
 slice_route := $(slice_config) flow/slice/route.mk
@@ -329,23 +329,35 @@ target-cases: slice-place joiner-place
 
 # flat timing across the hierarchy: both final netlists, the top linked through
 # the slice's netlist, each slice's parasitics read at its instance path, one
-# corner a session
-.PHONY: flat-timing
+# corner a session; the case leaves one slice's parasitics out and must fail
+.PHONY: flat-timing flat-timing-case flat-run
 flat_dir := $(build)/flat
 flat_libs = $(shell $(call orfs,slice) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+FLAT_CORNER ?= slow
 
 flat-timing: slice-final joiner-final
-	mkdir -p $(flat_dir)
+	status=0; \
 	for corner in slow fast; do \
-	  libs="$$(case $$corner in slow) echo '$(call flat_libs,SLOW)';; fast) echo '$(call flat_libs,FAST)';; esac)"; \
-	  FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
-	    FLAT_SLICE_NETLIST=$(call results,slice)/6_final.v FLAT_SLICE_SPEF=$(call results,slice)/6_final.spef \
-	    FLAT_TOP_NETLIST=$(call results,joiner)/6_final.v FLAT_TOP_SPEF=$(call results,joiner)/6_final.spef \
-	    FLAT_SDC=$(CURDIR)/constraints/joiner_func.sdc FLAT_REPORT=$(flat_dir)/$$corner.txt \
-	    sta -no_init -exit scripts/flat_timing.tcl > $(flat_dir)/$$corner.log 2>&1 || { tail -20 $(flat_dir)/$$corner.log; exit 1; }; \
-	  grep -q "^hold_wns_ps" $(flat_dir)/$$corner.txt || { echo "flat timing: no figures for $$corner"; exit 1; }; \
-	  cat $(flat_dir)/$$corner.txt; \
-	done
+	  $(MAKE) --no-print-directory flat-run FLAT_CORNER=$$corner FLAT_OUT=$(flat_dir)/$$corner || status=1; \
+	done; \
+	exit $$status
+
+flat-timing-case: slice-final joiner-final
+	if $(MAKE) --no-print-directory flat-run FLAT_OUT=$(flat_dir)/case FLAT_CASE=$(CURDIR)/tests/cases/flat_timing_slice_unread.tcl \
+	    > $(flat_dir)/case.log 2>&1; then \
+	  cat $(flat_dir)/case.log; echo "flat timing passed with a slice's parasitics left out"; exit 1; \
+	fi
+	grep "^$$(sed -n 's/^# expect: //p' tests/cases/flat_timing_slice_unread.tcl)" $(flat_dir)/case.log
+
+flat-run:
+	mkdir -p $(flat_dir)
+	FLAT_CORNER=$(FLAT_CORNER) FLAT_LIBS="$(call flat_libs,$(shell echo $(FLAT_CORNER) | tr a-z A-Z))" \
+	  FLAT_SLICE_NETLIST=$(call results,slice)/6_final.v FLAT_SLICE_SPEF=$(call results,slice)/6_final.spef \
+	  FLAT_TOP_NETLIST=$(call results,joiner)/6_final.v FLAT_TOP_SPEF=$(call results,joiner)/6_final.spef \
+	  FLAT_SDC=$(CURDIR)/constraints/joiner_func.sdc FLAT_REPORT=$(FLAT_OUT).txt $(if $(FLAT_CASE),FLAT_CASE=$(FLAT_CASE)) \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_OUT).log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)  " $(FLAT_OUT).log; \
+	test $$status -eq 0 && grep -q "^hold_wns_ps" $(FLAT_OUT).txt
 
 # release: every level from the checkout to GDS, the sign-off command on each,
 # then the project's own checks on the final databases; every step runs, and the
@@ -356,7 +368,7 @@ signoff: slice-files slice-views joiner-files
 	status=0; \
 	signoff run signoff/slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/joiner.toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in scan-check x-check x-check-cases target-checks target-cases flat-timing \
+	for target in scan-check x-check x-check-cases target-checks target-cases flat-timing flat-timing-case \
 	    slice-check joiner-check check-floorplan-cases; do \
 	  $(MAKE) --no-print-directory $$target scan_stage=6_final target_stage=6_final || { echo "FAIL  $$target"; status=1; }; \
 	done; \

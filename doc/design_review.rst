@@ -69,7 +69,7 @@ Findings
      - serious
      - The first outline left too little room for the logic, and choosing `LANES` nearest the estimate would pick 4 lanes and miss the throughput goal.
      - The outline is set from the first synthesis, and `LANES` is chosen only among values that keep the throughput goal.
-     - first synthesis (doc/plan.rst, Sizing); placed utilization
+     - first synthesis (Cross-plane reduction joiner, Sizing); placed utilization
    * - R12
      - serious
      - A top fed at one point per bump dropped about 3.9% against a share of 2.0%.

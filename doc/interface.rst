@@ -1,7 +1,7 @@
 Joiner interface
 ================
 
-This is what the joiner shows at its ports and registers. The behaviour behind it is given in the plan (doc/plan.rst), whose terms are used here: beat, row, slot, tag, window, operation.
+This is what the joiner shows at its ports and registers. The behaviour behind it is given in the plan (Cross-plane reduction joiner), whose terms are used here: beat, row, slot, tag, window, operation.
 
 Top ports
 ---------

@@ -3,7 +3,7 @@ Cross-plane reduction joiner
 
 The joiner adds the FP32 partial sums that the four network planes of the NIC return for each 256-byte chunk. A chunk is eight rows of 256 bits, each row eight FP32 words, and row n of every chunk is reduced in slice n. The block is eight identical slices between a crossbar on the south side and an egress merge on the north side, implemented in ASAP7 at 900 MHz as a two-level hierarchy: the slice (`joiner_slice`) is hardened once and placed eight times in the top (`joiner`).
 
-A beat is one row of one chunk from one plane. Its sequence number (16 bits) names the chunk. The low seven bits are the slot, which selects one of the slice's 128 row buffers, and the upper nine bits are the tag. A row leaves the block once all four planes have been folded in, or partial when its slot times out, is displaced by a newer chunk, or is found corrupted. The ports and registers are specified in the interface specification (doc/interface.rst).
+A beat is one row of one chunk from one plane. Its sequence number (16 bits) names the chunk. The low seven bits are the slot, which selects one of the slice's 128 row buffers, and the upper nine bits are the tag. A row leaves the block once all four planes have been folded in, or partial when its slot times out, is displaced by a newer chunk, or is found corrupted. The ports and registers are specified in the interface specification (Joiner interface).
 
 Levels, clocks and modes
 ------------------------
@@ -271,3 +271,8 @@ top       12 gates (NAND2, NOR2, INV, AND2, OR2) and 2      the configuration an
 ========= ================================================= ====================================================
 
 The spare flops are on the clock when the tree is built and are stitched into the chains, so a flop taken up by the change is already on a `clk` leaf and in a chain.
+
+RTL freeze
+----------
+
+The first revision's RTL (rtl/ and macros/) is frozen at commit 92a6a95, after the first routed runs at both levels and with coverage passing at both levels. From then on an RTL change needs a reason from a report, a review or a failing test, and is recorded with it in the run records.

@@ -129,7 +129,7 @@ Not checked
 Own checks of the implementation
 --------------------------------
 
-Besides the testbench, the project checks what `signoff` does not measure with short scripts of its own. Each was seen to fail on a bad input, which is kept in tests/cases/ or named below.
+Besides the testbench, the project checks what `signoff` does not measure with short scripts of its own. Each was seen to fail on a bad input, which is kept in tests/cases/ or named below. `make signoff` runs them all on the final databases, except the utilization and channel checks, which read the placed ones.
 
 ========================================= ====================================================================== ==========================================
 command                                   what it checks                                                         bad input
@@ -147,4 +147,7 @@ command                                   what it checks                        
 `make target-checks`                      slice utilization on the placed database (53% within a point),         utilization_cells_lost.tcl,
                                           channels between slices (at most 12 um), SLVT share (at most 32%),     channel_wide.tcl, slvt_swapped.tcl,
                                           skew of the registers on port paths (5% of the period or 30 ps)        port_skew_late.tcl
+`make flat-timing`                        setup and hold at SS and FF across the hierarchy in sta: both final    flat_timing_slice_unread.tcl (one slice's
+                                          netlists, the top linked through the slice's, each slice's parasitics  parasitics left out; `make
+                                          at its instance path, no driver without parasitics                     flat-timing-case`)
 ========================================= ====================================================================== ==========================================

@@ -16,4 +16,4 @@ slice, LANES = 4   26,000   34,617    4,631 + 1,404.5  115.2 Gb/s
 top                18,000   46,605    -                230.4 Gb/s
 ================== ======== ========= ================ =============
 
-`LANES` = 4 lies nearer the estimate but halves the throughput, so `LANES` stays 8. Both levels are far above the estimates, so the specification corrects the planned sizes (doc/plan.rst, First synthesis) and redoes the slice outline from the synthesised area: 86.40 by 170.64 um at 53%. The locked limits allow 78,000 cells in the slice and 54,000 at the top at synthesis, so neither count fails the size check.
+`LANES` = 4 lies nearer the estimate but halves the throughput, so `LANES` stays 8. Both levels are far above the estimates, so the specification corrects the planned sizes (Cross-plane reduction joiner, First synthesis) and redoes the slice outline from the synthesised area: 86.40 by 170.64 um at 53%. The locked limits allow 78,000 cells in the slice and 54,000 at the top at synthesis, so neither count fails the size check.

@@ -19,4 +19,4 @@ top         28 of 30      19 of 20          380 s
 slice       29 of 30      19 of 20          113 s
 =========== ============= ================= ======
 
-Survivors that remain: the data word 2 decoder bit 46 in one slice (INJECT flips only bits 5 and 6 of data word 0, so that bit is never corrected); the initial credit count when an entry is freed during the credit return after reset (very likely unreachable, since the ports open four cycles after the slices, but not proved); `check_advance` stuck at 1 in one slice; one bit of the window's age order in one slice; and the normalization limit of one lane for results that come out subnormal after deep cancellation. Each is listed in doc/verification.rst.
+Survivors that remain: the data word 2 decoder bit 46 in one slice (INJECT flips only bits 5 and 6 of data word 0, so that bit is never corrected); the initial credit count when an entry is freed during the credit return after reset (very likely unreachable, since the ports open four cycles after the slices, but not proved); `check_advance` stuck at 1 in one slice; one bit of the window's age order in one slice; and the normalization limit of one lane for results that come out subnormal after deep cancellation. Each is listed in Joiner verification, Not checked.

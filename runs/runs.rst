@@ -17,4 +17,4 @@ top placement 3, chains     placement -252.5   -139,152 +19.4     -         -   
 top placement 4             placement +23.0    0        +2.7      -         -     6,416        joiner_place_3.rst
 =========================== ========= ======== ======== ========= ========= ===== ============ ====================
 
-The area is the standard cells' (without macros or taps). The top's overflow is from a global route of its placed database outside the flow. Mutation and bench runs are recorded in mutants.rst.
+The area is the standard cells' (without macros or taps). The top's overflow is from a global route of its placed database outside the flow. Mutation and bench runs are recorded in Bench and mutants.

@@ -76,7 +76,7 @@ was started.
 With the regfiles on their own clock buffers
 --------------------------------------------
 
-After the change described in runs/slice_cts.rst, global route ran again on the
+After the change described in Slice clock tree, global route ran again on the
 new tree (``make slice-files slice-views``)::
 
     Total          1730569        384725           22.23%             0 /  0 /  0

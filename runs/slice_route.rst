@@ -65,7 +65,7 @@ nets instead.
 With the regfiles on their own clock buffers
 --------------------------------------------
 
-The slice was routed again after the change described in runs/slice_cts.rst
+The slice was routed again after the change described in Slice clock tree
 (``make slice-files slice-views``, detailed route 22 min 29 s)::
 
     [INFO DRT-0199]   Number of violations = 12558.

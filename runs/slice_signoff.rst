@@ -23,7 +23,7 @@ Failing checks
     fail slew/shift/TT: 88.791 ps (at most 60), stage_error[4]$_DFFE_PP_/CLK; 6 of 6482 pins over
 
 All six pins were on the leaves that carried the regfiles' clock pins; the fix
-is described in runs/slice_cts.rst.
+is described in Slice clock tree.
 
 **ir**, static drop against the slice's share of 0.5%::
 

@@ -1,5 +1,3 @@
-# run by sta: FLAT_CORNER (slow or fast), FLAT_LIBS, FLAT_SLICE_NETLIST,
-# FLAT_SLICE_SPEF, FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_SDC, FLAT_REPORT
 foreach name {FLAT_CORNER FLAT_LIBS FLAT_SLICE_NETLIST FLAT_SLICE_SPEF FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SDC FLAT_REPORT} {
   if {![info exists ::env($name)]} {
     puts "FAIL  $name is not set"
@@ -27,6 +25,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+set skipped {}
+if {[info exists ::env(FLAT_CASE)]} {
+  source $::env(FLAT_CASE)
+}
 read_spef $::env(FLAT_TOP_SPEF)
 set slices [get_cells -filter "ref_name == joiner_slice" *]
 if {[llength $slices] != 8} {
@@ -34,22 +36,41 @@ if {[llength $slices] != 8} {
   exit 1
 }
 foreach slice $slices {
-  read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+  if {[get_full_name $slice] ni $skipped} {
+    read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+  }
 }
 
+# every driver must have its parasitics
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "FAIL  no count of unannotated drivers in:\n$annotation"
+  exit 1
+}
+
+set failures 0
 set out [open $::env(FLAT_REPORT) w]
 puts $out "corner $::env(FLAT_CORNER)"
+puts $out "unannotated_drivers $unannotated"
+if {$unannotated > 0} {
+  puts "FAIL  $unannotated drivers without parasitics"
+  incr failures
+}
 foreach {kind side} {setup max hold min} {
   set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
   puts $out [format "%s_wns_ps %.1f" $kind $wns]
   puts $out [format "%s_tns_ps %.1f" $kind $tns]
   puts $out "${kind}_violations [sta::endpoint_violation_count $side]"
+  set verdict [expr {$wns >= 0 ? "PASS" : "FAIL"}]
+  puts [format "%s  %s %s worst slack %.1f ps" $verdict $::env(FLAT_CORNER) $kind $wns]
+  incr failures [expr {$wns < 0}]
 }
 close $out
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 -fields {input_pins slew cap}
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 -fields {input_pins slew cap}
 report_check_types -max_slew -max_capacitance -violators
-set unannotated [report_parasitic_annotation]
-exit 0
+exit [expr {$failures > 0}]

@@ -26,6 +26,8 @@ proc place_spares {anchor gates flops clock_port enable_port} {
   set tie [odb::dbInst_create $block $tie_master spare_tie]
   set low [odb::dbNet_create $block spare_low]
   [$tie findITerm L] connect $low
+  [$tie findITerm VDD] connect [$block findNet VDD]
+  [$tie findITerm VSS] connect [$block findNet VSS]
   $tie setLocation $centre_x $centre_y
   $tie setPlacementStatus PLACED
   $tie setDoNotTouch 1
@@ -53,6 +55,13 @@ proc place_spares {anchor gates flops clock_port enable_port} {
           default { [$inst findITerm [$mterm getName]] connect $low }
         }
       }
+      # global_connect passes over dont_touch cells, so their supplies are joined here
+      foreach mterm [$master getMTerms] {
+        switch [$mterm getSigType] {
+          POWER { [$inst findITerm [$mterm getName]] connect [$block findNet VDD] }
+          GROUND { [$inst findITerm [$mterm getName]] connect [$block findNet VSS] }
+        }
+      }
       if {![$master isSequential]} {
         $inst setDoNotTouch 1
       }
@@ -64,7 +73,6 @@ proc place_spares {anchor gates flops clock_port enable_port} {
       incr index
     }
   }
-  global_connect
   utl::info FLW 942 [format "%d spare cells beside %s at (%.1f, %.1f) um" $index $anchor \
     [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 }

@@ -1,6 +1,6 @@
 # davangere-rj
 
-The cross-plane reduction joiner of a four-plane AI NIC. It adds the FP32 partial sums that the four network planes return for each 256-byte chunk and returns one reduced row per cycle to the host, with a missing-plane mask for rows that time out. It is implemented in ASAP7 at 900 MHz as eight hardened slices (`joiner_slice`, five 128x64 register-file macros each) under one top (`joiner`). The specification is doc/plan.rst and doc/interface.rst.
+The cross-plane reduction joiner of a four-plane AI NIC. It adds the FP32 partial sums that the four network planes return for each 256-byte chunk and returns one reduced row per cycle to the host, with a missing-plane mask for rows that time out. It is implemented in ASAP7 at 900 MHz as eight hardened slices (`joiner_slice`, five 128x64 register-file macros each) under one top (`joiner`). The specification is the plan (Cross-plane reduction joiner) with the interface specification (Joiner interface).
 
 ![placed top](runs/joiner_place.png)
 
