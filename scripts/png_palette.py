@@ -67,7 +67,7 @@ def main(path, note=None):
     channels = 4 if colour == 6 else 3
     rows = unfilter(zlib.decompress(compressed), width, height, channels)
 
-    for drop in range(0, 6):
+    for drop in range(0, 7):
         mask = (0xFF << drop) & 0xFF
         palette = {}
         indexed = []

@@ -17,7 +17,10 @@ def digest(inputs, after, command):
     for path in after:
         with open(path, "rb") as handle:
             sha.update(b"after\0" + handle.read())
-    sha.update("\0".join(command).encode())
+    # the thread count is no input: a report run with fewer threads must not
+    # rebuild the stages before it
+    words = [word for word in command if not word.startswith("NUM_CORES=")]
+    sha.update("\0".join(words).encode())
     return sha.hexdigest()
 
 
@@ -43,6 +46,17 @@ def main():
             if handle.read().strip() == wanted:
                 print(f"{args.stamp}: inputs unchanged, skipped")
                 return
+
+    # STAGE_MARK=1 records outputs that are already built from these inputs
+    if os.environ.get("STAGE_MARK") == "1":
+        absent = [path for path in args.output if not os.path.exists(path)]
+        if absent:
+            sys.exit(f"stage {args.stamp}: cannot mark, no {' '.join(absent)}")
+        os.makedirs(os.path.dirname(args.stamp) or ".", exist_ok=True)
+        with open(args.stamp, "w") as handle:
+            handle.write(wanted + "\n")
+        print(f"{args.stamp}: marked")
+        return
 
     if os.path.exists(args.stamp):
         os.remove(args.stamp)

@@ -134,13 +134,17 @@ set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *joiner_slice_slow.lib]
 set file [open $view]
 set text [read $file]
 close $file
+if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+  utl::error FLW 987 "no time unit of 1ps or 1ns in $view"
+}
+set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
 set values {}
 set tree_arc {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"}
 foreach kind {min max} {
   if {![regexp [string map [list KIND $kind] $tree_arc] $text -> value]} {
     utl::error FLW 984 "no $kind clock-tree-path arc in $view"
   }
-  lappend values [expr {$value * 1000.0}]
+  lappend values [expr {$value * $scale}]
 }
 set insertion [mean $values]
 utl::info FLW 985 [format "slice insertion delay %.1f ps at SS" $insertion]
@@ -156,6 +160,9 @@ for {set round 0} {$round < 5} {incr round} {
   utl::info FLW 986 [format "round %d: clk registers %.1f ps, slice registers %.1f ps, aclk registers %.1f ps" \
     $round [dict get $latency top] [dict get $latency slices] [dict get $latency axi]]
   set late [tcl::mathfunc::max {*}[dict values $latency]]
+  if {$late - [tcl::mathfunc::min {*}[dict values $latency]] > 1000.0} {
+    utl::error FLW 988 "groups more than 1 ns apart: the tree or the insertion delay is wrong"
+  }
   set added 0
   foreach {group loads} [list top $register_loads slices $slice_loads axi $axi_loads] {
     set count [expr {int(($late - [dict get $latency $group]) / 30.0)}]
