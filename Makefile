@@ -308,13 +308,15 @@ target-run:
 	grep -E "^(PASS|FAIL)  " $(build)/$(LEVEL)/port_skew.log; \
 	exit $$status
 
-# each case must fail on the line that its first comment names
+# each case must fail on the line that its first comment names; the utilization
+# and channel cases read the placed database, as target-run does
 target-cases: slice-place joiner-place
 	for entry in slice:utilization_cells_lost joiner:channel_wide slice:slvt_swapped; do \
 	  level=$${entry%%:*}; case=tests/cases/$${entry#*:}.tcl; \
 	  script=scripts/check_$$(case $$case in *slvt*) echo slvt;; *) echo utilization;; esac).tcl; \
+	  stage=$$(case $$case in *slvt*) echo $(target_stage);; *) echo 3_place;; esac); \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  if CASE=$$case LEVEL=$$level ODB_FILE=$(build)/$$level/results/asap7/$$level/base/$(target_stage).odb \
+	  if CASE=$$case LEVEL=$$level ODB_FILE=$(build)/$$level/results/asap7/$$level/base/$$stage.odb \
 	      $(OPENROAD) -exit -no_init $$script > $(build)/$$level/case.log; then \
 	    echo "$$case: accepted, but it must fail"; exit 1; \
 	  fi; \

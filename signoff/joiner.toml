@@ -44,6 +44,24 @@ modes = ["shift"]
 input_ns = [0.0, 4.000]
 output_ns = [0.0, 4.000]
 
+# the AXI4-Lite responses are always OKAY: every address answers, and an
+# unmapped one reads zero
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every access answers OKAY; the register map has no error response"
+
+# registers are word-aligned and no field lies above bit 15
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers are word-aligned, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "no register field lies above bit 15, so the upper half-word and its strobes are not stored"
+
 [files]
 synth = "build/joiner/synth.v"
 odb = "build/joiner/final.odb"
