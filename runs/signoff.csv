@@ -15,15 +15,15 @@ joiner,timed_endpoints,36302
 joiner,wire_length_um,1.24718e+06
 slice,bench_egress_gbps,230.4
 slice,bench_latency_cycles,15
-slice,cell_area_um2,6524.36
+slice,cell_area_um2,6533.46
 slice,core_area_um2,13750.5
 slice,die_area_um2,14292.4
 slice,excepted_endpoints,0
 slice,exceptions,2
-slice,hold_slack_ns,-0.003784
+slice,hold_slack_ns,0.005356
 slice,period_ns,1.111
-slice,power_mw,53.3192
-slice,setup_slack_ns,0.016064
+slice,power_mw,53.3773
+slice,setup_slack_ns,0.02705
 slice,synth_cells,43346
 slice,timed_endpoints,27386
-slice,wire_length_um,257717
+slice,wire_length_um,257645

@@ -254,7 +254,19 @@ proc stitch_scan_chains {domains table} {
           odb::dbNet_destroy $tied
         }
       }
-      $out_bterm connect $source
+      # the port gets a buffer of its own beside it, so that the last flop's
+      # output, which may also feed logic, never drives the port straight
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$bit"]
+      set port_net [odb::dbNet_create $block "scan_out_buffered_$bit"]
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $port_net
+      $out_bterm connect $port_net
+      set core [$block getCoreArea]
+      set port_box [$out_bterm getBBox]
+      set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+      set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
       incr wire [expr {abs([[$out_bterm getBBox] xMin] - [$previous xMin]) + abs([[$out_bterm getBBox] yMin] - [$previous yMin])}]
 
       set length [llength $members]
