@@ -30,18 +30,38 @@ proc functional {ports} {
     set port
   }]
 }
-# clock arrival at each register: its capture latency on input paths, its launch
-# latency on output paths
-set arrivals {}
+# port registers: the capture side of input paths and the launch side of output
+# paths, each with its clock
+set registers {}
+set cells {}
 foreach end [find_timing_paths -from [functional [all_inputs -no_clocks]] -to [all_registers -data_pins] \
     -group_path_count 1000000 -endpoint_path_count 1] {
-  set clock [get_name [$end target_clk]]
-  dict set arrivals $clock [get_full_name [get_cells -of_objects [$end pin]]] [$end target_clk_delay]
+  set cell [get_cells -of_objects [$end pin]]
+  dict set registers [get_full_name $cell] [get_name [$end target_clk]]
+  lappend cells $cell
 }
 foreach end [find_timing_paths -from [all_registers -clock_pins] -to [functional [all_outputs]] \
     -group_path_count 1000000 -endpoint_path_count 64 -unique_paths_to_endpoint] {
-  set clock [get_name [get_property $end startpoint_clock]]
-  dict set arrivals $clock [get_full_name [get_cells -of_objects [get_property $end startpoint]]] [$end source_clk_latency]
+  set cell [get_cells -of_objects [get_property $end startpoint]]
+  dict set registers [get_full_name $cell] [get_name [get_property $end startpoint_clock]]
+  lappend cells $cell
+}
+
+# the clock arrival at each register, read on its capture side for both kinds
+# alike; an output path's source latency holds only the clock's source latency,
+# not the tree
+set inputs [get_pins -of_objects $cells -filter "direction == input"]
+set arrivals {}
+foreach end [find_timing_paths -to $inputs -group_path_count 1000000 -endpoint_path_count 1] {
+  set register [get_full_name [get_cells -of_objects [$end pin]]]
+  if {[dict exists $registers $register] && [$end is_check]} {
+    dict set arrivals [dict get $registers $register] $register [$end target_clk_delay]
+  }
+}
+set unread [expr {[dict size $registers] - [tcl::mathop::+ 0 {*}[lmap {clock values} $arrivals {dict size $values}]]}]
+if {$unread} {
+  puts "FAIL  $unread port registers have no timed input of their own"
+  exit 1
 }
 
 set failures 0
