@@ -24,7 +24,7 @@ common_tcl := flow/common/parasitics.tcl flow/common/scan.tcl flow/common/spares
 slice_config := flow/slice/config.mk constraints/slice_func.sdc
 joiner_config := flow/joiner/config.mk constraints/joiner_func.sdc
 slice_route := $(slice_config) flow/slice/route.mk
-joiner_route := $(joiner_config) flow/joiner/route.mk
+joiner_route := $(joiner_config) flow/joiner/route.mk flow/joiner/grt_pre.tcl
 views := $(build)/slice/views
 
 # the database that each stage leaves, by stage
@@ -138,7 +138,7 @@ joiner-floorplan: joiner-synth
 
 joiner-place: joiner-floorplan
 	$(call stage,joiner,place) --after $(call stamp,joiner,floorplan) --input $(joiner_config) $(common_tcl) \
-	  flow/joiner/stitch.tcl --output $(call results,joiner)/3_place.odb $(call results,joiner)/scan_chains.tsv \
+	  flow/joiner/place_pre.tcl flow/joiner/stitch.tcl --output $(call results,joiner)/3_place.odb $(call results,joiner)/scan_chains.tsv \
 	  -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-place
 
 joiner-cts: joiner-place

@@ -18,6 +18,11 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_REPEATABLE_BUILD = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1111
+# Each slice's register stage stays a module of its own. Flattened, the eight
+# stages' timeout and reset registers are equal, and Yosys merged them into one
+# set that drove every slice from one place across the die.
+# The front end names a module for each instance.
+export SYNTH_KEEP_MODULES = $(foreach index,0 1 2 3 4 5 6 7,joiner_slice_port$$joiner.g_slice[$(index)].u_port)
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # no adder map: adders are left to ABC, which maps them for delay
@@ -51,6 +56,7 @@ export PLACE_DENSITY = 0.5
 export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/joiner/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/joiner/stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/threshold.tcl
 export SKIP_REPORT_METRICS = 1

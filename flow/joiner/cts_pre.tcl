@@ -1,3 +1,8 @@
+# the clock inputs go back to the tree builder
+foreach port {clk aclk} {
+  [[[ord::get_db_block] findBTerm $port] getNet] setDoNotTouch false
+}
+
 # The tree builder puts the slices' clock pins in one group with the clock
 # gates and pads the whole register tree to that group's latency (over 900 ps at
 # SS). The slice pins are taken off the clock here and get a tree of their own,

@@ -23,7 +23,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# slices: their M6 straps, which are their supply pins, join the M7 straps above
+# slices: their M6 straps, which are their supply pins, join the M7 straps above.
+# The rows stop 1.08 um from a slice, so the last row's outer rail lies on the
+# edge of a 1.08 um halo and was cut along the whole slice, which left that row
+# fed from the channels alone (12.11% VSS drop under slice 3). A halo of two
+# rows keeps that rail.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells joiner_slice \
-  -orient {R0} -halo {1.08 1.08 1.08 1.08}
+  -orient {R0} -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}

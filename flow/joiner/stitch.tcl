@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common spares.tcl]
 
+# the slices' register stages, held in their channels, go back to the legalizer
+foreach name $::slice_port_cells {
+  [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+}
+
 # beside the configuration and status registers, where the second revision's
 # sticky replay bit goes
 place_spares {u_registers*} {
@@ -9,3 +14,11 @@ place_spares {u_registers*} {
 
 # the slices' chains pass through the top on scan_in[31:0] as the RTL joins them
 stitch_scan_chains {clk {32 33 34 35} aclk {36}} $::env(RESULTS_DIR)/scan_chains.tsv
+
+# The clock inputs cross half the die to the tree's root. Placement's repair
+# would buffer them as long data wires (0.66 ns of slew on clk in an earlier
+# run), so they are left alone here and handed to the tree builder.
+foreach port {clk aclk} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  $net setDoNotTouch true
+}

@@ -1,0 +1,82 @@
+# The register stage of each slice's configuration and status is placed in the
+# slice's west channel, level with the pins that it drives or samples, and held
+# there through global placement. Left to the placer, these registers sat near
+# the configuration registers in the west strip, and every path from them to
+# slice 7's pins crossed the die in the slice's input budget (-233.4 ps at SS).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set row_origin [lindex [$row getOrigin] 1]
+set gap [expr {round(2.0 * $dbu)}]
+
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "joiner_slice" && [regexp {slice[^0-9]*([0-9]+)} [$inst getName] -> index]} {
+    dict set slices $index $inst
+  }
+}
+
+# the slice pins on a net of the instance, straight or through one cell
+proc slice_pin_rows {inst slice} {
+  set rows {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set owner [$other getInst]
+      if {$owner eq $slice} {
+        lappend rows [lindex [$other getAvgXY] 2]
+      } elseif {$owner ne $inst && ![[$owner getMaster] isSequential] && [llength [$owner getITerms]] <= 4} {
+        foreach hop [$owner getITerms] {
+          set hop_net [$hop getNet]
+          if {$hop_net eq "NULL" || $hop_net eq $net} {
+            continue
+          }
+          foreach far [$hop_net getITerms] {
+            if {[$far getInst] eq $slice} {
+              lappend rows [lindex [$far getAvgXY] 2]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $rows
+}
+
+set ::slice_port_cells {}
+set moved 0
+dict for {index slice} $slices {
+  set edge [[$slice getBBox] xMin]
+  array unset taken
+  foreach inst [$block getInsts] {
+    if {![regexp "^g_slice\\\\?\\\[$index\\\\?\\\]\[./\]u_port\[./\]" [$inst getName]]} {
+      continue
+    }
+    set rows [slice_pin_rows $inst $slice]
+    if {![llength $rows]} {
+      utl::warn FLW 990 "[$inst getName] reaches no pin of [$slice getName], left to the placer"
+      continue
+    }
+    set y [expr {[tcl::mathop::+ {*}$rows] / [llength $rows]}]
+    set y [expr {$row_origin + round(double($y - $row_origin) / $row_height) * $row_height}]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {(($edge - $gap - $width) / $site_width) * $site_width}]
+    while {[info exists taken($x,$y)]} {
+      set x [expr {$x - ((3 * $width / 2) / $site_width + 1) * $site_width}]
+    }
+    set taken($x,$y) 1
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend ::slice_port_cells [$inst getName]
+    incr moved
+  }
+}
+if {$moved == 0} {
+  utl::error FLW 991 "no slice register stage found"
+}
+utl::info FLW 992 "$moved cells of the slices' register stages held in their west channels"
