@@ -41,19 +41,54 @@ foreach slice $slices {
   }
 }
 
-# every driver must have its parasitics
+# every driver of a net must have its parasitics; the tree's dummy loads and
+# the spare cells drive no net, so their outputs have nothing to annotate
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   puts "FAIL  no count of unannotated drivers in:\n$annotation"
   exit 1
 }
+set unannotated 0
+set floating 0
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[string match "Found * partially unannotated drivers*" $line]} {
+    set section partial
+    continue
+  } elseif {[string match "Found * unannotated drivers*" $line]} {
+    set section whole
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq "" || $section ne "whole"} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    puts "FAIL  unannotated driver $name is not a pin"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    incr unannotated
+  } else {
+    incr floating
+  }
+}
+if {$unannotated + $floating != $listed} {
+  puts "FAIL  read $unannotated unannotated and $floating unconnected drivers of $listed listed"
+  exit 1
+}
+set unannotated [expr {$unannotated + $partial}]
 
 set failures 0
 set out [open $::env(FLAT_REPORT) w]
 puts $out "corner $::env(FLAT_CORNER)"
 puts $out "unannotated_drivers $unannotated"
+puts $out "unconnected_drivers $floating"
 if {$unannotated > 0} {
   puts "FAIL  $unannotated drivers without parasitics"
   incr failures

@@ -1,8 +1,8 @@
 # expect: FAIL  utilization
-# every third standard cell removed
+# every third standard cell removed, the spare cells aside
 set index 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock] && [incr index] % 3 == 0} {
+  if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch] && [incr index] % 3 == 0} {
     odb::dbInst_destroy $inst
   }
 }

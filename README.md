@@ -52,8 +52,10 @@ The project needs the machine's `signoff` command (the sign-off checks), OpenROA
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off function checks with mutants at both levels, the slice flow through placement with its floorplan, chain, placement and supply checks, the slice's scan shift, the four-state check, and early sign-off runs at both levels |
+| `make ci` | the test command: model tests, sign-off function checks with mutants and coverage at both levels, the slice flow through placement with its floorplan, chain, placement and supply checks, the slice's scan shift, the four-state check, and early sign-off runs at both levels |
 | `make all` | both levels through placement, their reports, pictures and floorplan checks |
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make scan-check target-checks target-cases` | scan shift through every chain of both levels, and the project's own target checks with their bad cases |
 | `signoff run signoff/slice.toml`, `signoff run signoff/joiner.toml` | sign-off of each level, slice first |
+| `make flat-timing flat-timing-case` | setup and hold across the hierarchy at SS and FF, from both levels' final netlists and parasitics, one corner a run, with its bad case |
+| `make signoff` | the release run: both levels from a clean checkout to GDS, the sign-off command on each, and every check above on the final databases (`scan_stage=6_final target_stage=6_final`) |
