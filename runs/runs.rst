@@ -15,6 +15,9 @@ slice placement 2           placement +89.0    0        -12.9     -         -   
 slice placement 3, chains   placement +91.0    0        -12.4     -         -     5,867        scan_and_targets.rst
 top placement 3, chains     placement -252.5   -139,152 +19.4     -         -     6,456        joiner_place_3.rst
 top placement 4             placement +23.0    0        +2.7      -         -     6,416        joiner_place_3.rst
+slice route, chains         routed    +16.1    0        -3.8      not read  0     6,524        slice_final.rst
+top route 1                 routed    -233.4   -89,500  -73.2     not read  0     8,249        joiner_final.rst
+slice route, scan buffers   routed    +27.1    0        +5.4      0         0     6,534        slice_signoff_pass.rst
 =========================== ========= ======== ======== ========= ========= ===== ============ ====================
 
-The area is the standard cells' (without macros or taps). The top's overflow is from a global route of its placed database outside the flow. Mutation and bench runs are recorded in Bench and mutants.
+The area is the standard cells' (without macros or taps). Routed rows give sign-off's figures: setup at SS, hold at FF and the cell area of its own report. The top's overflow is from a global route of its placed database outside the flow. Mutation and bench runs are recorded in Bench and mutants.

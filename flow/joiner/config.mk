@@ -53,6 +53,10 @@ export PDN_TCL = $(FLOW_DIR)/joiner/pdn.tcl
 # with half the tiles still overflowing in the placer's own estimate), so it is
 # off and the strips are judged from global route
 export PLACE_DENSITY = 0.5
+# Repair buffers long wires to 70% of the slew limit. At the limit itself, the
+# cross-die wires became chains of BUFx2 at 250 to 310 ps of slew and 190 to
+# 270 ps a stage at SS.
+export SLEW_MARGIN = 30
 export GPL_ROUTABILITY_DRIVEN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,8 +1,8 @@
-# The register stage of each slice's configuration and status is placed in the
-# slice's west channel, level with the pins that it drives or samples, and held
-# there through global placement. Left to the placer, these registers sat near
-# the configuration registers in the west strip, and every path from them to
-# slice 7's pins crossed the die in the slice's input budget (-233.4 ps at SS).
+# The configuration and reset registers of each slice's register stage are
+# placed in the slice's west channel, level with the pins that they drive, and
+# held there through global placement, so that the long wire from the west
+# strip has a whole cycle and the slice's input budget only a short one. The
+# status registers feed counters in the west strip, so the placer keeps them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row [lindex [$block getRows] 0]
@@ -54,7 +54,7 @@ dict for {index slice} $slices {
   set edge [[$slice getBBox] xMin]
   array unset taken
   foreach inst [$block getInsts] {
-    if {![regexp "^g_slice\\\\?\\\[$index\\\\?\\\]\[./\]u_port\[./\]" [$inst getName]]} {
+    if {![regexp "^g_slice\\\\?\\\[$index\\\\?\\\]\[./\]u_port\[./\](cfg_|slice_rst_n)" [$inst getName]]} {
       continue
     }
     set rows [slice_pin_rows $inst $slice]

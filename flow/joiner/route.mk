@@ -8,6 +8,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # timing reads hold inside a partition a few ps worse than the partition alone.
 # At 20 ps the slice took over 9,000 hold buffers and stopped (RSZ-0060).
 export HOLD_SLACK_MARGIN = 10
+# Buffers every 60 um along the tree's long branches: at the builder's own
+# spacing a BUFx24 drove about 230 um of wire (41 fF) in 98 to 110 ps at SS.
+export CTS_BUF_DISTANCE = 60
 export PRE_CTS_TCL = $(FLOW_DIR)/joiner/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/joiner/cts_post.tcl
 

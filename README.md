@@ -18,15 +18,18 @@ This revision is not signed off. Both levels are routed to GDS with no routing v
 | setup WNS at SS after placement, slice | -55 ps or better | +91.0 ps | `make slice-report` | e059284 |
 | setup WNS at SS after placement, top | -55 ps or better | +23.0 ps | `make joiner-report` | 6932617 |
 | hold after placement at FF, ideal clocks (slice / top) | 0 or better | -12.4 ps / +2.7 ps | `make slice-report joiner-report` | 6932617 |
-| slice utilization | 53% | 52.60% on the floorplan, 51.64% placed (open) | `make slice-check`, `make target-checks` | 6932617 |
+| slice utilization | 53% | 53.39% placed | `make target-run LEVEL=slice target_stage=6_final` | d90bd97 |
 | channels between slices | at most 12 um | 12.0 um | `make target-run LEVEL=joiner` | 6932617 |
-| SLVT share of cells (slice / top) | at most 32% | 21.6% / 24.1% | `make target-checks` | 6932617 |
+| SLVT share of cells (slice / top) | at most 32% | 19.9% routed / 19.5% routed | `make target-run target_stage=6_final` | d90bd97 / b03f5fd |
 | scan chains (slice / top) | 4 per slice, own chains at the top | 4 of 1,620 to 1,621 / 4 of 1,908 to 1,909 and 1 of 78; 37 chains shifted | `make scan-check` | 6932617 |
 | control outputs known after reset (four-state) | none unknown | 0 of 400 cycles | `make x-check` | e059284 |
 | cells at first synthesis (slice / top) | 26,000 / 18,000 estimated | 43,351 / 46,605 | `make slice-synth joiner-synth` | c99e9f5 |
-| setup and hold at SS and FF, routed, with parasitics | 0 or better | not run yet | | |
-| static IR drop (slice / top) | 0.5% / 2.5% | not run yet | | |
-| DRC, LVS, antennas | clean | not run yet | | |
+| setup at SS and hold at FF, routed, with parasitics (slice) | 0 or better | +27.1 ps / +5.4 ps | `signoff run signoff/slice.toml` | d90bd97 |
+| setup at SS and hold at FF, routed, with parasitics (top) | 0 or better | -233.4 ps / -73.2 ps (open) | `signoff run signoff/joiner.toml` | b03f5fd |
+| skew at port registers, SS (slice / top) | at most 55.6 ps | 44.1 ps / 129.8 ps (open) | `signoff run` | d90bd97 / b03f5fd |
+| static IR drop (slice / top) | 0.5% / 2.5% | VDD 0.452%, VSS 0.445% / VDD 3.75%, VSS 12.11% (open) | `signoff run` | d90bd97 / b03f5fd |
+| DRC, LVS, antennas (slice / top) | clean | clean (the kit has no antenna rules) / 0 router violations, drc and lvs failed only on pending rows written before routing | `signoff run` | d90bd97 / b03f5fd |
+| sign-off (slice / top) | SIGNOFF PASS | SIGNOFF PASS / FAIL | `signoff run` | d90bd97 / b03f5fd |
 
 The slice's utilization after placement and every check that needs a routed database are open, and are listed in signoff/pending. The port-register skew figures are trivial until the clock trees are built.
 
