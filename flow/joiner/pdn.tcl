@@ -24,10 +24,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices: their M6 straps, which are their supply pins, join the M7 straps above.
-# The rows stop 1.08 um from a slice, so the last row's outer rail lies on the
-# edge of a 1.08 um halo and was cut along the whole slice, which left that row
-# fed from the channels alone (12.11% VSS drop under slice 3). A halo of two
-# rows keeps that rail.
+# The rows stop 1.08 um below a slice, and with a halo of the same 1.08 um the
+# M5 straps ended short of the last row's outer rail, so that rail had no via
+# up to M5 along the whole slice (VSS dropped 12.11% under slice 3). A halo of
+# two rows gives it 16 via stacks under slice 3.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells joiner_slice \
   -orient {R0} -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -4,7 +4,7 @@ The cross-plane reduction joiner of a four-plane AI NIC. It adds the FP32 partia
 
 ![placed top](runs/joiner_place.png)
 
-This revision is not signed off. Both levels are routed to GDS with no routing violations and have had a whole sign-off run (records: "Slice with chains and spare cells, routed and signed off" and "Top routed to GDS and signed off whole" in runs/). The slice misses IR drop by 0.001 point, hold at FF by 3.8 ps on 2 endpoints, and a buffer on scan_out[0]. The top misses setup at SS by 233.4 ps, hold at FF by 73.2 ps, port-register skew (129.8 ps against 55.6), clock slew, electrical slew and capacitance, and IR drop (VSS 12.11%, VDD 3.75%, against 2.5%). Among the project's own checks, flat timing, the port-register skew script and target-cases fail on the routed databases. Every miss is listed in signoff/pending. The RTL is not frozen yet.
+This revision is not signed off. The slice passes its whole sign-off run (SIGNOFF PASS, record "Slice rebuilt with buffered scan outputs: SIGNOFF PASS" in runs/). The top's last whole run (record "Top routed to GDS and signed off whole") misses setup at SS by 233.4 ps, hold at FF by 73.2 ps, port-register skew (129.8 ps against 55.6), clock slew, electrical slew and capacitance, and IR drop (VSS 12.11%, VDD 3.75%, against 2.5%), and its level check fails with them. The top's flow has been changed since for each of these causes, and the record "Top global route after the register-stage and clock changes" gives what the changed flow reached. Every miss is listed in signoff/pending. The RTL is frozen at commit 92a6a95 (plan, section RTL freeze).
 
 ## Targets and results
 
