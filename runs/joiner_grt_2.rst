@@ -13,9 +13,8 @@ times, each stopped at global route once its figures were read:
   stopped during repair at global route;
 - run 3, commit 1bdc9ec (clock nets dont_touch after the tree, tree buffers
   every 60 um, repair to 70% of the slew limit, only configuration and reset
-  registers in the channels); its repair at global route was still running
-  at the last reading below, and the run did not reach detailed routing in
-  this session.
+  registers in the channels); its setup repair at global route ended, and
+  its hold repair was running at the last reading below.
 
 Beside runs 2 and 3, the tree stage's database was routed again outside the
 flow (``global_route -critical_nets_percentage 30 -resistance_aware`` with
@@ -38,7 +37,10 @@ Tool lines
            worst slack max -21.7 / worst slack min 9.9        (after the tree, placement parasitics)
            [INFO RSZ-0094] Found 1995 endpoints with setup violations.
                  0* | ... | -327.202 | ... | u_slice_2/in_data[203]
-              3230* | ... | -184.728 | ... | u_slice_1/in_data[222]
+              final | ... | -184.233 | ... | -5048.5 |    277 | u_slice_1/in_data[222]
+           [WARNING RSZ-0062] Unable to repair all setup violations.
+           [INFO RSZ-0046] Found 966 endpoints with hold violations.
+                 0 | ... | -162.041 | -14900.068 | g_level1[3].u_merge/u_buffer.in_ready$_SDFF_PN1_/D
 
 Diagnosis
 ---------
@@ -102,18 +104,20 @@ drop itself is not read again until the top is routed.
 Result
 ------
 
-============================ ================ =============== ===============
-figure                       earlier top run  run 2           run 3
-============================ ================ =============== ===============
-setup at SS before repair    -1,133.6 ps      -418.4 ps       -327.2 ps
-  at global route
-endpoints failing            -                1,785           1,995
-setup at the last reading    -117.4 ps (end)  -238.3 ps       -184.7 ps
-hold after the tree (est.)   -                +8.7 ps         +9.9 ps
-global route overflow        not read         0               0
-============================ ================ =============== ===============
+============================ =============== ========= ===============
+figure                       earlier top run run 2     run 3
+============================ =============== ========= ===============
+outside route, no repair     -1,133.6 ps     -678.5 ps -393.5 ps
+flow, before timing repair   not read        -418.4 ps -327.2 ps
+endpoints failing then       -               1,785     1,995
+setup at the last reading    -117.4 ps (end) -238.3 ps -184.2 ps (end)
+endpoints failing at the end -               -         277 (-5.0 ns)
+hold before its repair       -               -         -162.0 ps (966)
+hold after the tree (est.)   -               +8.7 ps   +9.9 ps
+global route overflow        not read        0         0
+============================ =============== ========= ===============
 
-The earlier top run is the record "Top routed to GDS and signed off whole",
+All setup figures are at SS at global route. The outside route of the earlier run's tree used the stock layers and no resistance-aware assignment (-547.8 ps with the clock layers and assignment of runs 2 and 3). The earlier top run is the record "Top routed to GDS and signed off whole",
 whose repair at global route took 2 h and ended at -117.4 ps. None of these
 runs reached detailed routing, so the sign-off figures of the top are still
 those of the earlier run, and its rows in signoff/pending stand.

@@ -19,7 +19,7 @@ slice route, chains         routed    +16.1    0        -3.8      not read  0   
 top route 1                 routed    -233.4   -89,500  -73.2     not read  0     8,249        joiner_final.rst
 slice route, scan buffers   routed    +27.1    0        +5.4      0         0     6,534        slice_signoff_pass.rst
 top global route 2          grt       -238.3   -85,199  +8.7      0         -     -            joiner_grt_2.rst
-top global route 3          grt       -184.7   -26,683  +9.9      0         -     -            joiner_grt_2.rst
+top global route 3          grt       -184.2   -5,049   +9.9      0         -     -            joiner_grt_2.rst
 =========================== ========= ======== ======== ========= ========= ===== ============ ====================
 
 The area is the standard cells' (without macros or taps). Routed rows give sign-off's figures: setup at SS, hold at FF and the cell area of its own report. Global-route rows give the repair's last reading (WNS and its endpoint TNS) and the hold after the tree, from placement parasitics. The top's overflow is from a global route of its placed database outside the flow. Mutation and bench runs are recorded in Bench and mutants.
