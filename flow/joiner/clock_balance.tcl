@@ -108,6 +108,98 @@ proc delay_loads {net loads count} {
   }
 }
 
+# the tree nodes below a clock net: buffers and clock gates
+proc clock_nodes {net} {
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [$inst findITerm Y]
+    } elseif {[string match ICG* $master]} {
+      set output [$inst findITerm GCLK]
+    } else {
+      continue
+    }
+    if {[$output getNet] ne "NULL"} {
+      lappend nodes [list $iterm [$output getNet]]
+    }
+  }
+  return $nodes
+}
+
+# smallest lateness, against the target, of the leaves below a net
+proc leaf_room {net} {
+  set room 1e9
+  if {[dict exists $::leaf_room [$net getName]]} {
+    set room [dict get $::leaf_room [$net getName]]
+  }
+  foreach node [clock_nodes $net] {
+    set room [expr {min($room, [leaf_room [lindex $node 1]])}]
+  }
+  return $room
+}
+
+# delay buffers ahead of each node, as high in the tree as its leaves allow
+proc delay_subtree {net added} {
+  set count 0
+  foreach node [clock_nodes $net] {
+    lassign $node input output
+    set room [expr {[leaf_room $output] - $added}]
+    set buffers [expr {$room >= 1e8 ? 0 : int($room / $::leaf_step)}]
+    if {$buffers > 0} {
+      lassign [$input getAvgXY] found x y
+      $input disconnect
+      set chain $net
+      for {set index 0} {$index < $buffers} {incr index} {
+        set chain [clock_buffer $::delay_master clkbuf_leaf_delay $x $y $chain]
+      }
+      $input connect $chain
+      incr count $buffers
+    }
+    incr count [delay_subtree $output [expr {$added + $buffers * $::leaf_step}]]
+  }
+  return $count
+}
+
+# The tree builder repairs long clock nets after it has balanced the tree, and
+# those repeaters left some branches up to 200 ps later than the rest (the north
+# strip's merge registers against the south strip's). Every leaf of each clock's
+# register tree is brought to within one step of its latest leaf.
+set ::leaf_step 25.0
+source $::env(LAYER_PARASITICS_FILE)
+foreach clock {clk aclk} {
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] eq "joiner_slice"} {
+        continue
+      }
+      dict lappend arrivals [[$iterm getNet] getName] [clock_arrival $pin]
+    }
+    set ::leaf_room {}
+    dict for {name values} $arrivals {
+      dict set ::leaf_room $name [mean $values]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $::leaf_room]]
+    set early [tcl::mathfunc::min {*}[dict values $::leaf_room]]
+    dict for {name latency} $::leaf_room {
+      dict set ::leaf_room $name [expr {$target - $latency}]
+    }
+    set added [delay_subtree [[$block findBTerm $clock] getNet] 0.0]
+    utl::info FLW 975 [format "%s round %d: leaves from %.1f to %.1f ps, %d delay buffers added" \
+      $clock $round $early $target $added]
+    if {!$added} {
+      break
+    }
+  }
+}
+
 # slice tree from the clock port
 set clock_net [[$block findBTerm clk] getNet]
 set register_loads [$clock_net getITerms]

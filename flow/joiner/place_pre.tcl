@@ -80,3 +80,43 @@ if {$moved == 0} {
   utl::error FLW 991 "no slice register stage found"
 }
 utl::info FLW 992 "$moved cells of the slices' register stages held in their west channels"
+
+# Each slice's select is fenced below the slice's data pins. Left to the placer,
+# all eight stood beside the crossbar at the die's centre, so 276 selected bits
+# a slice crossed the south strip and each grant fanned out over 330 um.
+set fence_height [expr {round(12.0 * $dbu)}]
+set fence_gap [expr {round(1.08 * $dbu)}]
+set fence_side [expr {round(6.0 * $dbu)}]
+set fenced 0
+dict for {index slice} $slices {
+  set xs {}
+  foreach iterm [$slice getITerms] {
+    if {[regexp {^in_(data|seq|plane|valid)} [[$iterm getMTerm] getName]]} {
+      lappend xs [lindex [$iterm getAvgXY] 1]
+    }
+  }
+  if {![llength $xs]} {
+    utl::error FLW 993 "[$slice getName] has no data input pins"
+  }
+  set x0 [expr {(([tcl::mathfunc::min {*}$xs] - $fence_side) / $site_width) * $site_width}]
+  set x1 [expr {(([tcl::mathfunc::max {*}$xs] + $fence_side) / $site_width) * $site_width}]
+  set y1 [expr {$row_origin + (([[$slice getBBox] yMin] - $fence_gap - $row_origin) / $row_height) * $row_height}]
+  set y0 [expr {$y1 - ($fence_height / $row_height) * $row_height}]
+
+  set region [odb::dbRegion_create $block select_$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region select_$index]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^g_slice\\\\?\\\[$index\\\\?\\\]\[./\]u_select\[./\]" [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 994 "no cells of slice $index's select found"
+  }
+  incr fenced $count
+}
+utl::info FLW 995 "$fenced select cells fenced below their slices"
