@@ -24,7 +24,7 @@ common_tcl := flow/common/parasitics.tcl flow/common/scan.tcl flow/common/spares
 slice_config := flow/slice/config.mk constraints/slice_func.sdc
 joiner_config := flow/joiner/config.mk constraints/joiner_func.sdc
 slice_route := $(slice_config) flow/slice/route.mk
-joiner_route := $(joiner_config) flow/joiner/route.mk flow/joiner/grt_pre.tcl
+joiner_route := $(joiner_config) flow/joiner/route.mk flow/joiner/grt_pre.tcl flow/joiner/clock_leaves.tcl
 views := $(build)/slice/views
 
 # the database that each stage leaves, by stage

@@ -1,22 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::tree_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set ::delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set ::clock_cell_index 0
-
-proc clock_buffer {master prefix x y input} {
-  set block [ord::get_db_block]
-  set name ${prefix}_$::clock_cell_index
-  incr ::clock_cell_index
-  set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
+source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # a wire from a driver to a point, with a repeater every 100 um
 proc clock_wire {input from_x from_y to_x to_y} {
@@ -50,14 +34,6 @@ proc slice_tree {input from_x from_y pins} {
   set half [expr {[llength $pins] / 2}]
   slice_tree $net $x $y [lrange $pins 0 $half-1]
   slice_tree $net $x $y [lrange $pins $half end]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-proc clock_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
 }
 
 # mean clock arrival at the top's own registers of one clock
@@ -108,63 +84,6 @@ proc delay_loads {net loads count} {
   }
 }
 
-# the tree nodes below a clock net: buffers and clock gates
-proc clock_nodes {net} {
-  set nodes {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      set output [$inst findITerm Y]
-    } elseif {[string match ICG* $master]} {
-      set output [$inst findITerm GCLK]
-    } else {
-      continue
-    }
-    if {[$output getNet] ne "NULL"} {
-      lappend nodes [list $iterm [$output getNet]]
-    }
-  }
-  return $nodes
-}
-
-# smallest lateness, against the target, of the leaves below a net
-proc leaf_room {net} {
-  set room 1e9
-  if {[dict exists $::leaf_room [$net getName]]} {
-    set room [dict get $::leaf_room [$net getName]]
-  }
-  foreach node [clock_nodes $net] {
-    set room [expr {min($room, [leaf_room [lindex $node 1]])}]
-  }
-  return $room
-}
-
-# delay buffers ahead of each node, as high in the tree as its leaves allow
-proc delay_subtree {net added} {
-  set count 0
-  foreach node [clock_nodes $net] {
-    lassign $node input output
-    set room [expr {[leaf_room $output] - $added}]
-    set buffers [expr {$room >= 1e8 ? 0 : int($room / $::leaf_step)}]
-    if {$buffers > 0} {
-      lassign [$input getAvgXY] found x y
-      $input disconnect
-      set chain $net
-      for {set index 0} {$index < $buffers} {incr index} {
-        set chain [clock_buffer $::delay_master clkbuf_leaf_delay $x $y $chain]
-      }
-      $input connect $chain
-      incr count $buffers
-    }
-    incr count [delay_subtree $output [expr {$added + $buffers * $::leaf_step}]]
-  }
-  return $count
-}
-
 # The tree builder repairs long clock nets after it has balanced the tree, and
 # those repeaters left some branches up to 200 ps later than the rest (the north
 # strip's merge registers against the south strip's). Every leaf of each clock's
@@ -174,26 +93,12 @@ source $::env(LAYER_PARASITICS_FILE)
 foreach clock {clk aclk} {
   for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
-    set arrivals {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] eq "joiner_slice"} {
-        continue
-      }
-      dict lappend arrivals [[$iterm getNet] getName] [clock_arrival $pin]
-    }
-    set ::leaf_room {}
-    dict for {name values} $arrivals {
-      dict set ::leaf_room $name [mean $values]
-    }
-    set target [tcl::mathfunc::max {*}[dict values $::leaf_room]]
-    set early [tcl::mathfunc::min {*}[dict values $::leaf_room]]
-    dict for {name latency} $::leaf_room {
-      dict set ::leaf_room $name [expr {$target - $latency}]
-    }
-    set added [delay_subtree [[$block findBTerm $clock] getNet] 0.0]
+    set latencies [leaf_latencies $clock 0.0]
+    set early [tcl::mathfunc::min {*}[dict values $latencies]]
+    set late [tcl::mathfunc::max {*}[dict values $latencies]]
+    set added [balance_leaves $clock $latencies]
     utl::info FLW 975 [format "%s round %d: leaves from %.1f to %.1f ps, %d delay buffers added" \
-      $clock $round $early $target $added]
+      $clock $round $early $late $added]
     if {!$added} {
       break
     }
@@ -220,25 +125,7 @@ foreach iterm [$clock_net getITerms] {
 }
 set axi_loads [[[$block findBTerm aclk] getNet] getITerms]
 
-# insertion delay of the slices' registers, halfway between the view's
-# shortest and longest clock-tree paths
-set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *joiner_slice_slow.lib]
-set file [open $view]
-set text [read $file]
-close $file
-if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
-  utl::error FLW 987 "no time unit of 1ps or 1ns in $view"
-}
-set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
-set values {}
-set tree_arc {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"}
-foreach kind {min max} {
-  if {![regexp [string map [list KIND $kind] $tree_arc] $text -> value]} {
-    utl::error FLW 984 "no $kind clock-tree-path arc in $view"
-  }
-  lappend values [expr {$value * $scale}]
-}
-set insertion [mean $values]
+set insertion [view_insertion]
 utl::info FLW 985 [format "slice insertion delay %.1f ps at SS" $insertion]
 
 # Three groups are balanced by delay buffers at their roots: the top's clk
