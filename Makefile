@@ -143,7 +143,7 @@ joiner-place: joiner-floorplan
 
 joiner-cts: joiner-place
 	$(call stage,joiner,cts) --after $(call stamp,joiner,place) --input $(joiner_route) flow/common/post_cts.tcl \
-	  flow/joiner/cts_pre.tcl flow/joiner/cts_post.tcl flow/joiner/clock_balance.tcl \
+	  flow/joiner/cts_pre.tcl flow/joiner/cts_post.tcl flow/joiner/clock_balance.tcl flow/joiner/clock_route.tcl \
 	  --output $(call results,joiner)/4_cts.odb -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-cts
 
 joiner-grt: joiner-cts

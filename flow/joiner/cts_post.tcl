@@ -8,3 +8,6 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
+
+# clock leaves balanced again on global-route parasitics
+source [file join [file dirname [info script]] clock_route.tcl]
