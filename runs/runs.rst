@@ -20,6 +20,9 @@ top route 1                 routed    -233.4   -89,500  -73.2     not read  0   
 slice route, scan buffers   routed    +27.1    0        +5.4      0         0     6,534        slice_signoff_pass.rst
 top global route 2          grt       -238.3   -85,199  +8.7      0         -     -            joiner_grt_2.rst
 top global route 3          grt       -184.2   -5,049   +9.9      0         -     -            joiner_grt_2.rst
+top tree 4, selects fenced  tree      -9.5     -10      +0.7      -         -     -            joiner_grt_3.rst
+top global route 4          grt stop  -        -        -         -         -     -            joiner_grt_3.rst
+top global route 5          grt stop  -        -        -         -         -     -            joiner_grt_3.rst
 =========================== ========= ======== ======== ========= ========= ===== ============ ====================
 
-The area is the standard cells' (without macros or taps). Routed rows give sign-off's figures: setup at SS, hold at FF and the cell area of its own report. Global-route rows give the repair's last reading (WNS and its endpoint TNS) and the hold after the tree, from placement parasitics. The top's overflow is from a global route of its placed database outside the flow. Mutation and bench runs are recorded in Bench and mutants.
+The area is the standard cells' (without macros or taps). Routed rows give sign-off's figures: setup at SS, hold at FF and the cell area of its own report. Global-route rows give the repair's last reading (WNS and its endpoint TNS) and the hold after the tree, from placement parasitics. The top's overflow is from a global route of its placed database outside the flow. A tree row gives the slack after the repair that follows the tree, from placement parasitics. Stopped rows (grt stop) ended on a tool fault or were stopped for one, as their record says. Mutation and bench runs are recorded in Bench and mutants.
