@@ -14,8 +14,8 @@ M5 to M7), to read the paths by start and end before the flow's repair.
   stopped when that route was found to leave out the new nets;
 - run 6: commit 2e1cdf8, the same balance at the end of the tree stage. It
   was run on run 4's tree database in a session of its own, which is what the
-  tree stage of that commit adds after its last step, and then taken through
-  global route and routing on 10 threads.
+  tree stage of that commit adds after its last step, and then taken on to
+  global route on 10 threads, where it stopped in the repair as run 4 did.
 
 Where the selects stood
 -----------------------
@@ -84,12 +84,21 @@ Tool lines
            the repair had added)
     run 5  [WARNING EST-0350] Missing route to pin route_clkbuf_leaf_delay_506/A.
            (318 such warnings after the flow's global route)
+    run 6  [ERROR GRT-0183] Net net44112: heap underflow during 3D maze routing.
+           (in repair_design after global route, 80 minutes in, at the progress line
+           70000 | +0.8% | 251 | 3907 | 2111 | 3284, again on a net that the repair had added)
 
 Run 4 stopped on a fault of the global router, which is known upstream for
 the 3D maze route that resistance-aware routing uses. Run 5 repeated with
 resistance-aware routing off read the leaves from 692.7 to 1,215.6 ps and
 still 1,315.0 to 1,476.5 ps after four rounds, so resistance-aware routing
-stays on, and run 6 is the next attempt with it.
+stays on for the first route. Run 6 stopped on the same fault, near the end of
+the same repair, which took 80 minutes and 3,907 buffers, against 15 minutes in
+run 3. With the selects fenced, the 1,088 broadcast bits run the whole south
+strip to eight loads each, and the repair buffers them on global-route
+parasitics, each buffer rerouted incrementally. The next run repairs in a hook
+after the flow's global route, with the repair's reroutes not
+resistance-aware, and the global route stage of the flow's own repair skipped.
 
 Run 5 balanced the leaves in a hook ahead of the flow's global route. That
 route, a second one in the same session, left the nets added in between
