@@ -1172,6 +1172,35 @@ module joiner_tb;
         wait_until(start + 52);
       end
     drain();
+
+    // deep cancellation in every lane of every slice at every exponent
+    fold_cancellations();
+  endtask
+
+  // 1.0 * 2^e less (2 - 2^-23) * 2^(e-1) leaves 2^(e-151), which is subnormal up to e = 24 and
+  // needs the normalization limit of the lane, and at e = 1 the smaller operand is subnormal
+  function automatic logic [63:0] cancellation_pair(int exponent, bit sign);
+    logic [31:0] larger = {sign, 8'(exponent), 23'h0};
+    logic [31:0] smaller = {!sign, 8'(exponent - 1), 23'h7F_FFFF};
+    return {larger, smaller};
+  endfunction
+
+  task automatic fold_cancellations();
+    int first = take_seq(254);
+    int start = cycle + 4;
+    for (int c = 0; c < 254; c++)
+      for (int i = 0; i < rows_per_chunk; i++)
+        for (int p = 0; p < planes; p++) begin
+          int           row = (i + 2 * p) % 8;
+          logic [255:0] data = {8{NEGATIVE_ZERO}};
+          if (p < 2)
+            for (int w = 0; w < words_per_row; w++) begin
+              logic [63:0] pair = cancellation_pair(1 + (c + 32 * w + 5 * row) % 254, 1'((c + w + row) % 2));
+              data[32 * w +: 32] = (p == 0) ? pair[63:32] : pair[31:0];
+            end
+          send_data(p, first + c, row, data, start);
+        end
+    drain();
   endtask
 
   // random traffic with host backpressure
