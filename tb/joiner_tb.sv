@@ -1307,7 +1307,42 @@ module joiner_tb;
     for (int i = 0; i < 4; i++)
       complete_row(first + i, 2 * i, 4'b1100, cycle + 4 + i);
     drain();
+
+    // an eviction chosen while the slice holds, in every slice
+    for (int r = 0; r < 8; r++)
+      eviction_during_hold(r);
     axil_write(TIMEOUT_ADDR, 32'h38);
+  endtask
+
+  // One slice takes a beat on every cycle from 45 rows, whose last beats fill the egress while
+  // host_ready is low, so the read stage holds a folding beat when the slice holds. A lower limit
+  // then lets the scan choose an aged row during the hold, and the held beat must still fold.
+  // The traffic rows stay open for at most four ticks and the aged row for at least six.
+  task automatic eviction_during_hold(int row);
+    int aged = take_seq();
+    int first;
+    int start;
+    plan_row(aged, row, 4'b1110);
+    send(0, aged, row, cycle + 4);
+    wait_cycles(520);
+
+    host_mode = HOST_LOW;
+    first = take_seq(45);
+    start = cycle + 4;
+    for (int k = 0; k < 180; k++)
+      send(k % 4, first + k % 45, row, start);
+    wait_cycles(240);
+    if (!queues_busy())
+      fail($sformatf("slice %0d took every beat while host_ready was low", row));
+
+    axil_write(TIMEOUT_ADDR, 32'h06);
+    wait_cycles(300);
+    axil_write(TIMEOUT_ADDR, 32'h00);
+    host_mode = HOST_HIGH;
+    drain();
+    if (rows[row_key(aged, row)].left_missing != 4'b1110)
+      fail($sformatf("aged row seq %0d row %0d left with missing %b, expected 1110", aged, row,
+                     rows[row_key(aged, row)].left_missing));
   endtask
 
   // eviction time of a partial row
