@@ -1707,6 +1707,8 @@ module joiner_tb;
   endtask
 
   // crossbar, window and credits under contention
+  bit window_reused = 1'b0;
+
   task automatic test_contention();
     int first;
     int start;
@@ -1783,6 +1785,72 @@ module joiner_tb;
                          rows[later].seq, rows[earlier].seq));
       end
     axil_write(TIMEOUT_ADDR, 32'h38);
+
+    // An entry taken again while an older entry with a higher index waits. The enable must end
+    // before entry 6 can read, so a pass with a longer one is repeated.
+    for (int pass = 0; pass < 4 && !window_reused; pass++)
+      window_reuse();
+    if (!window_reused)
+      fail("window reuse: no enable short enough in four passes");
+  endtask
+
+  // two CONTROL writes back to back, and the cycles between their acceptances
+  task automatic control_pulse(logic [31:0] on, logic [31:0] off, output int enabled);
+    axil_request_t request;
+    int            ticket = axil_tickets;
+    request.kind = AXIL_WRITE;
+    request.address = CONTROL_ADDR;
+    request.strobe = 4'hF;
+    request.present_edge = 0;
+    request.accept_limit = 100;
+    request.data = on;
+    axil_requests.push_back(request);
+    request.data = off;
+    axil_requests.push_back(request);
+    axil_tickets += 2;
+    while (axil_done < ticket + 2)
+      @(posedge aclk);
+    enabled = axil_result_write_edge[ticket + 1] - axil_result_write_edge[ticket];
+  endtask
+
+  // Each disabled window takes a row of one beat in each entry, except that entry 6 takes a newer
+  // tag of the slot of entry 5. A short enable reads entries 0 to 5 and 7 while entry 6 waits
+  // for its slot, and a beat sent after it takes entry 0 again. Once the slices are enabled
+  // again, entry 6 must read before the younger entry 0.
+  task automatic window_reuse();
+    int base = take_seq(137);
+    int seqs [8];
+    int start;
+    int enabled;
+    for (int i = 0; i < 8; i++)
+      seqs[i] = base + i;
+    seqs[6] = base + 5 + 128;
+    axil_write(CONTROL_ADDR, 32'h00);
+    wait_cycles(4);
+    start = cycle + 4;
+    for (int r = 0; r < 8; r++)
+      for (int i = 0; i < 8; i++)
+        send(i % 4, seqs[i], r, start + 12 * i + r);
+    wait_until(start + 120);
+
+    control_pulse(32'hFF, 32'h00, enabled);
+    for (int r = 0; r < 8; r++)
+      send(r % 4, base + 8, r, cycle + 1);
+    wait_cycles(60);
+    axil_write(CONTROL_ADDR, 32'hFF);
+    $display("window reuse: slices enabled for %0d cycles", enabled);
+    window_reused = enabled <= 10;
+
+    // entry 5 is displaced by entry 6 and leaves with its one beat
+    for (int r = 0; r < 8; r++) begin
+      for (int i = 0; i < 8; i++)
+        if (i == 5)
+          plan_row(seqs[i], r, 4'b1101);
+        else
+          complete_row(seqs[i], r, ~4'(1 << (i % 4)), cycle + 4);
+      complete_row(base + 8, r, ~4'(1 << (r % 4)), cycle + 4);
+    end
+    drain();
   endtask
 
   // a disabled slice takes exactly eight beats, one for each credit, and its plane port two more
