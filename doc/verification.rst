@@ -42,14 +42,18 @@ run                          drives                                             
 `+test=latency`              40 uncontended rows, beats 8 cycles apart and the last two 1 to 9      every row in acceptance order, the latency of each row against the
                              cycles apart                                                           plan (12 cycles, or 16 - d for d = 1 to 6), and FIGURE latency_cycles
 `+test=fold`                 54 rows of rounding cases (ties, cancellation, subnormals, overflow,   every word in acceptance order, and the bypass against a read of
-                             infinities, NaN, -0.0) with gaps of 0 to 9 cycles, then 12 cases of    another slot of the same slice
-                             two slots in one slice, run in all eight slices
+                             infinities, NaN, -0.0) with gaps of 0 to 9 cycles, then 12 cases of    another slot of the same slice, and the cancelled words exactly
+                             two slots in one slice, run in all eight slices, then 254 chunks whose
+                             planes 0 and 1 cancel to 2^(e-151) in every lane of every slice, for
+                             every exponent e from 1 to 254
 `+test=backpressure +seed=N` the workload with `host_ready` low for 700 cycles and then toggling,   every row once, `host_valid` and its row held while `host_ready` is
                              then 100 chunks in random row order with gaps, through toggling, long  low
                              low, random and high phases (2% special values)
 `+test=timeout`              rows with one to three planes under TIMEOUT 0x01, their missing beats  partial rows with the exact missing planes, late counts, no partial
-                             afterwards, the workload with `host_ready` low for 900 cycles under    row after the stalls, no eviction while the timeout is disabled
-                             0x02, the blocked-head stall below, TIMEOUT 0 for 700 cycles
+                             afterwards, the workload with `host_ready` low for 900 cycles under    row after the stalls, no eviction while the timeout is disabled, the
+                             0x02, the blocked-head stall below, TIMEOUT 0 for 700 cycles, then in  beat held in the read stage folds, the aged row leaves partial
+                             each slice in turn a stall of 45 rows at one beat a cycle, with an
+                             aged row chosen for eviction during the hold (TIMEOUT 0, then 0x06)
 `+test=reuse`                chunks 128 apart in every slot, displacement of two-plane rows by a    displaced rows leave with planes 2 and 3 missing, older beats are
                              newer tag, older tags on closed slots, 32 rows whose last beat races   late, each raced row leaves once, complete or without its last plane
                              the eviction (TIMEOUT 0x01)
@@ -67,8 +71,10 @@ run                          drives                                             
                              scale 0), its two beats 520 cycles apart and one word -0.0, then the   data, and that no closed slot opens again for a beat of its own tag
                              missing beats, then limits 15, 4, 2 and 1 under scales 0 to 3
 `+test=contention`           the four planes sending 16 beats each to one slice at a time, for      round robin at the crossbar, no eviction of a slot with a beat in the
-                             every slice, then eight aged rows in every slice whose last beats wait window, window order
-                             in the disabled window
+                             every slice, then eight aged rows in every slice whose last beats wait window, window order, entry 6 read before the younger entry 0
+                             in the disabled window, then windows filled while disabled, in which a
+                             short enable frees entry 0 while entry 6 waits for a newer tag of its
+                             slot
 ============================ ====================================================================== ======================================================================
 
 The reset run checks the following. A read accepted on the last edge before `rst_n` is seen low returns the old TIMEOUT. A write held through the reset is accepted when the slave reopens and takes effect, while TIMEOUT, CONTROL, STATUS and LATE_COUNT return to their reset values. The first beat after the reset is accepted on the edge on which the ports reopen. After `aresetn` alone the pending read response is dropped, a read held through it is accepted within two `aclk` cycles of its release, and the configuration and counters are unchanged. After a single cycle of `rst_n` low the block must accept 1,140 of the 1,200 beats offered in 300 cycles.
@@ -80,6 +86,12 @@ The ages run bounds the time at which each partial row reaches the host. With a 
 A TIMEOUT write that lowers the scale takes effect only once the tick counter has run past the old tick length, which can take up to 512 cycles. The runs therefore open no timed row within 512 cycles of such a write, and the ages run sets its other limits in rising scale.
 
 The contention run checks round robin at the crossbar by counting the accepted beats of each plane while all four offer beats for the same slice. A plane is granted once in every four grants and its port holds at most two beats beyond its grants, so the counts may differ by at most 3. It then fills every window with the last beats of eight aged rows while CONTROL disables the slices for 600 cycles (limit 3, scale 0). No row may leave while disabled, every row must leave complete, and the rows of a slice must leave in the order in which their last beats entered the window. At the end of the reset run every slice is disabled in turn against 12 beats from one plane, and the plane port must take exactly 10 of them, one for each of the eight credits and two in its skid buffer.
+
+The contention run ends with windows in which an entry is taken again while an older entry with a higher index waits. Each disabled window takes a row of one beat in each of its eight entries, and entry 6 carries a newer tag of the slot of entry 5. Two CONTROL writes back to back then enable the slices for 8 or 10 cycles, which reads entries 0 to 5 and 7 while entry 6 waits for the operation on its slot, and one beat sent to each slice after the enable takes entry 0 again. Once the slices are enabled again, entry 6 and the younger entry 0 may read together, and every row must leave. A pass whose enable lasted longer is repeated, up to four passes.
+
+The timeout run ends with a stall in each slice in turn. Beat k of 180 goes to row k mod 45 on plane k mod 4, so the slice takes one beat a cycle and the last beat of every row folds while `host_ready` is low. Once the egress and the output buffer are full, the read stage holds a folding beat. TIMEOUT then lowers the limit from 0 to 6, so that the scan chooses a row of the slice aged for more than six ticks during the hold, and the held beat must still fold when `host_ready` rises. The rows of the stall stay open for at most four ticks.
+
+The fold run ends with 254 chunks in which plane 0 sends 1.0 x 2^e and plane 1 sends -(2 - 2^-23) x 2^(e-1) in every word, with e running over all exponents from 1 to 254 in every lane of every slice. Their sum 2^(e-151) is exact, and up to e = 24 it needs more normalization shifts than the exponent allows and comes out subnormal.
 
 Review findings
 ---------------
@@ -110,20 +122,19 @@ Faults seen to fail
 
 The checks were run against the RTL wrapped in a module that corrupts its outputs on request. Each of these faults failed at least one run: one flipped bit of `host_data`, a row offered twice, a row dropped, a wrong `host_missing` bit, a spurious `host_error`, an error response on writes, a wrong LATE_COUNT, `plane_ready` high during reset, a bubble before every row (latency one cycle late), `plane_ready` low one cycle in eight, and STATUS bit 3 read as 0. The bubble passes the workload run and shows only in the egress figure.
 
-The runs were also judged by mutation of the RTL (signoff, check mutants), at the top and at the slice level. The mutants that no run catches are listed under Not checked.
+The runs were also judged by mutation of the RTL (signoff, check mutants), at the top and at the slice level. The mutants that no run catches are listed under Not checked. The last parts of the fold, timeout and contention runs were each seen to fail on a mutant that the other runs pass: a normalization limit of the lane moved to another exponent, the read stage taking the eviction flag while it holds, and the age order of entry 6 set against a reused entry 0.
 
 Not checked
 -----------
 
-* Credits are counted only at the end of the reset run. The reset sequence releases the plane ports four cycles after the slices, so no window entry is freed while a slice is still returning its eight initial credits, and the rule that such a free adds one credit is never exercised.
+* The rule that a window entry freed while a slice is still returning its eight initial credits adds one credit cannot be reached. Counting from the edge on which the pin register samples `rst_n` high, the slices leave reset on edge 16 and return their initial credits on edges 16 to 23, while the first beat is accepted on edge 20 at the earliest and frees its entry on edge 25. A mutant that counts such a free against the initial credits therefore survives, and credits are counted only at the end of the reset run.
 * Under contention the fold order is accepted when any order fits, so a slice that folds contended beats against the rule of the plan is not caught.
 * A duplicate beat (a plane sending one row twice) is outside the port contract and is never sent, so the rule that it folds twice is not checked.
 * An older beat against an open row with an uncorrectable error is not sent, and TIMEOUT_COUNT is only bounded where rows leave with `host_error`.
 * A write accepted just before `rst_n` reaches its register before the reset, but the reset then clears it, so the order is not observable and is not checked.
 * The latency and throughput figures are taken at the nominal period only, and the scan ports are held at 0.
-* INJECT reaches only bits 5 and 6 of data word 0 and bits 0 and 1 of the stored tag, so the correction of any other bit of a data word or of the side word is never used.
-* The read stage holding while a bypass takes stage 1 is driven in every slice (fold run), but a read stage that reloads instead of holding is not caught.
-* The window order of beats of different slots is checked only for windows filled while empty, so an entry that is allocated after an older entry with a higher index is not checked against it.
+* INJECT reaches only bits 5 and 6 of data word 0 and bits 0 and 1 of the stored tag, so the correction of any other bit of a data word or of the side word is never used. Only a fault in the macros' storage could reach them, and the bench sees the design at its ports alone, so a mutant that drops the correction of bit 46 of data word 2 survives.
+* The read stage holding while a bypass takes stage 1 is driven in every slice (fold run), but a read stage that reloads instead of holding is caught only for its eviction flag during a hold of the slice (timeout run).
 * The first tick after a TIMEOUT write that lowers the scale is not bounded.
 
 Own checks of the implementation
