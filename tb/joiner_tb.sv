@@ -1314,10 +1314,9 @@ module joiner_tb;
     axil_write(TIMEOUT_ADDR, 32'h38);
   endtask
 
-  // One slice takes a beat on every cycle from 45 rows, whose last beats fill the egress while
-  // host_ready is low, so the read stage holds a folding beat when the slice holds. A lower limit
-  // then lets the scan choose an aged row during the hold, and the held beat must still fold.
-  // The traffic rows stay open for at most four ticks and the aged row for at least six.
+  // the slice takes a beat every cycle and the last beats of its rows fill the egress, so the read
+  // stage holds a folding beat when the slice holds. the rows stay open for at most four ticks,
+  // below the limit of six that lets the scan choose the aged row during the hold.
   task automatic eviction_during_hold(int row);
     int aged = take_seq();
     int first;
@@ -1786,8 +1785,8 @@ module joiner_tb;
       end
     axil_write(TIMEOUT_ADDR, 32'h38);
 
-    // An entry taken again while an older entry with a higher index waits. The enable must end
-    // before entry 6 can read, so a pass with a longer one is repeated.
+    // entry taken again behind an older entry with a higher index
+    // the enable must end before entry 6 can read, so a pass with a longer one is repeated
     for (int pass = 0; pass < 4 && !window_reused; pass++)
       window_reuse();
     if (!window_reused)
@@ -1813,10 +1812,8 @@ module joiner_tb;
     enabled = axil_result_write_edge[ticket + 1] - axil_result_write_edge[ticket];
   endtask
 
-  // Each disabled window takes a row of one beat in each entry, except that entry 6 takes a newer
-  // tag of the slot of entry 5. A short enable reads entries 0 to 5 and 7 while entry 6 waits
-  // for its slot, and a beat sent after it takes entry 0 again. Once the slices are enabled
-  // again, entry 6 must read before the younger entry 0.
+  // entry 6 of each disabled window takes a newer tag of the slot of entry 5, so it waits through
+  // a short enable that reads the other entries, and a later beat takes entry 0 again
   task automatic window_reuse();
     int base = take_seq(137);
     int seqs [8];
