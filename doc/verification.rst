@@ -87,9 +87,9 @@ A TIMEOUT write that lowers the scale takes effect only once the tick counter ha
 
 The contention run checks round robin at the crossbar by counting the accepted beats of each plane while all four offer beats for the same slice. A plane is granted once in every four grants and its port holds at most two beats beyond its grants, so the counts may differ by at most 3. It then fills every window with the last beats of eight aged rows while CONTROL disables the slices for 600 cycles (limit 3, scale 0). No row may leave while disabled, every row must leave complete, and the rows of a slice must leave in the order in which their last beats entered the window. At the end of the reset run every slice is disabled in turn against 12 beats from one plane, and the plane port must take exactly 10 of them, one for each of the eight credits and two in its skid buffer.
 
-The contention run ends with windows in which an entry is taken again while an older entry with a higher index waits. Each disabled window takes a row of one beat in each of its eight entries, and entry 6 carries a newer tag of the slot of entry 5. Two CONTROL writes back to back then enable the slices for 8 or 10 cycles, which reads entries 0 to 5 and 7 while entry 6 waits for the operation on its slot, and one beat sent to each slice after the enable takes entry 0 again. Once the slices are enabled again, entry 6 and the younger entry 0 may read together, and every row must leave. A pass whose enable lasted longer is repeated, up to four passes.
+The contention run ends with windows in which an entry is taken again while an older entry with a higher index waits. Each disabled window takes a row of one beat in each of its eight entries, and entry 6 carries a newer tag of the slot of entry 5. Two CONTROL writes back to back then enable the slices for 8 to 16 cycles, which reads entries 0 to 5 and 7 while entry 6 waits for the operation on its slot, and one beat sent to each slice after the enable takes entry 0 again. Once the slices are enabled again, entry 6 and the younger entry 0 may read together, and every row must leave. Entry 6 can read once its slot has nothing in flight, so a pass whose enable lasted more than 10 cycles is repeated, up to four passes.
 
-The timeout run ends with a stall in each slice in turn. Beat k of 180 goes to row k mod 45 on plane k mod 4, so the slice takes one beat a cycle and the last beat of every row folds while `host_ready` is low. Once the egress and the output buffer are full, the read stage holds a folding beat. TIMEOUT then lowers the limit from 0 to 6, so that the scan chooses a row of the slice aged for more than six ticks during the hold, and the held beat must still fold when `host_ready` rises. The rows of the stall stay open for at most four ticks.
+The timeout run ends with a stall in each slice in turn. Beat k of 180 goes to row k mod 45 on plane k mod 4, so the slice takes one beat a cycle and its rows complete while `host_ready` is low. Once the egress and the output buffer are full, the read stage holds a folding beat. TIMEOUT then lowers the limit from 0 to 6, so that the scan chooses a row of the slice aged for more than six ticks during the hold, and the held beat must still fold when `host_ready` rises. The rows of the stall stay open for at most four ticks.
 
 The fold run ends with 254 chunks in which plane 0 sends 1.0 x 2^e and plane 1 sends -(2 - 2^-23) x 2^(e-1) in every word, with e running over all exponents from 1 to 254 in every lane of every slice. Their sum 2^(e-151) is exact, and up to e = 24 it needs more normalization shifts than the exponent allows and comes out subnormal.
 
@@ -122,7 +122,7 @@ Faults seen to fail
 
 The checks were run against the RTL wrapped in a module that corrupts its outputs on request. Each of these faults failed at least one run: one flipped bit of `host_data`, a row offered twice, a row dropped, a wrong `host_missing` bit, a spurious `host_error`, an error response on writes, a wrong LATE_COUNT, `plane_ready` high during reset, a bubble before every row (latency one cycle late), `plane_ready` low one cycle in eight, and STATUS bit 3 read as 0. The bubble passes the workload run and shows only in the egress figure.
 
-The runs were also judged by mutation of the RTL (signoff, check mutants), at the top and at the slice level. The mutants that no run catches are listed under Not checked. The last parts of the fold, timeout and contention runs were each seen to fail on a mutant that the other runs pass: a normalization limit of the lane moved to another exponent, the read stage taking the eviction flag while it holds, and the age order of entry 6 set against a reused entry 0.
+The runs were also judged by mutation of the RTL (signoff, check mutants), at the top and at the slice level. The mutants that no run catches are listed under Not checked. The last parts of the fold, timeout and contention runs were each seen to fail on a mutant that the other runs pass. These mutants move a normalization limit of the lane to another exponent, let the read stage take the eviction flag while it holds, and set the age order of entry 6 against a reused entry 0.
 
 Not checked
 -----------
