@@ -1172,6 +1172,35 @@ module joiner_tb;
         wait_until(start + 52);
       end
     drain();
+
+    // deep cancellation in every lane of every slice at every exponent
+    fold_cancellations();
+  endtask
+
+  // 1.0 * 2^e less (2 - 2^-23) * 2^(e-1) leaves 2^(e-151), which is subnormal up to e = 24 and
+  // needs the normalization limit of the lane, and at e = 1 the smaller operand is subnormal
+  function automatic logic [63:0] cancellation_pair(int exponent, bit sign);
+    logic [31:0] larger = {sign, 8'(exponent), 23'h0};
+    logic [31:0] smaller = {!sign, 8'(exponent - 1), 23'h7F_FFFF};
+    return {larger, smaller};
+  endfunction
+
+  task automatic fold_cancellations();
+    int first = take_seq(254);
+    int start = cycle + 4;
+    for (int c = 0; c < 254; c++)
+      for (int i = 0; i < rows_per_chunk; i++)
+        for (int p = 0; p < planes; p++) begin
+          int           row = (i + 2 * p) % 8;
+          logic [255:0] data = {8{NEGATIVE_ZERO}};
+          if (p < 2)
+            for (int w = 0; w < words_per_row; w++) begin
+              logic [63:0] pair = cancellation_pair(1 + (c + 32 * w + 5 * row) % 254, 1'((c + w + row) % 2));
+              data[32 * w +: 32] = (p == 0) ? pair[63:32] : pair[31:0];
+            end
+          send_data(p, first + c, row, data, start);
+        end
+    drain();
   endtask
 
   // random traffic with host backpressure
@@ -1278,7 +1307,41 @@ module joiner_tb;
     for (int i = 0; i < 4; i++)
       complete_row(first + i, 2 * i, 4'b1100, cycle + 4 + i);
     drain();
+
+    // an eviction chosen while the slice holds, in every slice
+    for (int r = 0; r < 8; r++)
+      eviction_during_hold(r);
     axil_write(TIMEOUT_ADDR, 32'h38);
+  endtask
+
+  // the slice takes a beat every cycle and the last beats of its rows fill the egress, so the read
+  // stage holds a folding beat when the slice holds. the rows stay open for at most four ticks,
+  // below the limit of six that lets the scan choose the aged row during the hold.
+  task automatic eviction_during_hold(int row);
+    int aged = take_seq();
+    int first;
+    int start;
+    plan_row(aged, row, 4'b1110);
+    send(0, aged, row, cycle + 4);
+    wait_cycles(520);
+
+    host_mode = HOST_LOW;
+    first = take_seq(45);
+    start = cycle + 4;
+    for (int k = 0; k < 180; k++)
+      send(k % 4, first + k % 45, row, start);
+    wait_cycles(240);
+    if (!queues_busy())
+      fail($sformatf("slice %0d took every beat while host_ready was low", row));
+
+    axil_write(TIMEOUT_ADDR, 32'h06);
+    wait_cycles(300);
+    axil_write(TIMEOUT_ADDR, 32'h00);
+    host_mode = HOST_HIGH;
+    drain();
+    if (rows[row_key(aged, row)].left_missing != 4'b1110)
+      fail($sformatf("aged row seq %0d row %0d left with missing %b, expected 1110", aged, row,
+                     rows[row_key(aged, row)].left_missing));
   endtask
 
   // eviction time of a partial row
@@ -1643,6 +1706,8 @@ module joiner_tb;
   endtask
 
   // crossbar, window and credits under contention
+  bit window_reused = 1'b0;
+
   task automatic test_contention();
     int first;
     int start;
@@ -1719,6 +1784,70 @@ module joiner_tb;
                          rows[later].seq, rows[earlier].seq));
       end
     axil_write(TIMEOUT_ADDR, 32'h38);
+
+    // entry taken again behind an older entry with a higher index
+    // the enable must end before entry 6 can read, so a pass with a longer one is repeated
+    for (int pass = 0; pass < 4 && !window_reused; pass++)
+      window_reuse();
+    if (!window_reused)
+      fail("window reuse: no enable short enough in four passes");
+  endtask
+
+  // two CONTROL writes back to back, and the cycles between their acceptances
+  task automatic control_pulse(logic [31:0] on, logic [31:0] off, output int enabled);
+    axil_request_t request;
+    int            ticket = axil_tickets;
+    request.kind = AXIL_WRITE;
+    request.address = CONTROL_ADDR;
+    request.strobe = 4'hF;
+    request.present_edge = 0;
+    request.accept_limit = 100;
+    request.data = on;
+    axil_requests.push_back(request);
+    request.data = off;
+    axil_requests.push_back(request);
+    axil_tickets += 2;
+    while (axil_done < ticket + 2)
+      @(posedge aclk);
+    enabled = axil_result_write_edge[ticket + 1] - axil_result_write_edge[ticket];
+  endtask
+
+  // entry 6 of each disabled window takes a newer tag of the slot of entry 5, so it waits through
+  // a short enable that reads the other entries, and a later beat takes entry 0 again
+  task automatic window_reuse();
+    int base = take_seq(137);
+    int seqs [8];
+    int start;
+    int enabled;
+    for (int i = 0; i < 8; i++)
+      seqs[i] = base + i;
+    seqs[6] = base + 5 + 128;
+    axil_write(CONTROL_ADDR, 32'h00);
+    wait_cycles(4);
+    start = cycle + 4;
+    for (int r = 0; r < 8; r++)
+      for (int i = 0; i < 8; i++)
+        send(i % 4, seqs[i], r, start + 12 * i + r);
+    wait_until(start + 120);
+
+    control_pulse(32'hFF, 32'h00, enabled);
+    for (int r = 0; r < 8; r++)
+      send(r % 4, base + 8, r, cycle + 1);
+    wait_cycles(60);
+    axil_write(CONTROL_ADDR, 32'hFF);
+    $display("window reuse: slices enabled for %0d cycles", enabled);
+    window_reused = enabled <= 10;
+
+    // entry 5 is displaced by entry 6 and leaves with its one beat
+    for (int r = 0; r < 8; r++) begin
+      for (int i = 0; i < 8; i++)
+        if (i == 5)
+          plan_row(seqs[i], r, 4'b1101);
+        else
+          complete_row(seqs[i], r, ~4'(1 << (i % 4)), cycle + 4);
+      complete_row(base + 8, r, ~4'(1 << (r % 4)), cycle + 4);
+    end
+    drain();
   endtask
 
   // a disabled slice takes exactly eight beats, one for each credit, and its plane port two more
