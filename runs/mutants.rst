@@ -20,3 +20,14 @@ slice       29 of 30      19 of 20          113 s
 =========== ============= ================= ======
 
 Survivors that remain: the data word 2 decoder bit 46 in one slice (INJECT flips only bits 5 and 6 of data word 0, so that bit is never corrected); the initial credit count when an entry is freed during the credit return after reset (very likely unreachable, since the ports open four cycles after the slices, but not proved); `check_advance` stuck at 1 in one slice; one bit of the window's age order in one slice; and the normalization limit of one lane for results that come out subnormal after deep cancellation. Each is listed in Joiner verification, Not checked.
+
+The fold, timeout and contention runs then gained a last part each (Joiner verification, section Runs), aimed at three of the survivors: the lane's normalization limit, the read stage's eviction flag during a hold, and the window's age order against a reused entry. At commit 4c76ec0:
+
+=========== ============= ================= ========================================
+level       all (bar 26)  control (bar 14)  survivor
+=========== ============= ================= ========================================
+top         29 of 30      20 of 20          correction of data bit 46 of word 2
+slice       30 of 30      19 of 20          initial credit count during the return
+=========== ============= ================= ========================================
+
+Each new part was run with its mutant and failed, and passed without it. The two survivors are out of the bench's reach. INJECT flips only bits 5 and 6 of data word 0, and the bench drives the design at its ports alone. The initial-credit rule cannot be reached, because the first entry is freed two edges after the last initial credit returns. Both are listed in Joiner verification, Not checked.

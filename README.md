@@ -12,8 +12,8 @@ This revision is not signed off. The slice passes its whole sign-off run (SIGNOF
 |---|---|---|---|---|
 | egress throughput, all planes busy | at least 200 Gb/s | 230.4 Gb/s | `signoff --only bench`, run workload | 92a6a95 |
 | latency of a last beat without contention | at most 16 cycles | 15 cycles | `signoff --only bench`, run latency | 92a6a95 |
-| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 28 / 19 | `signoff --only mutants` | 78c98d8 |
-| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 29 / 19 | `signoff --only mutants` | 78c98d8 |
+| mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 29 / 20 | `signoff --only mutants` | 4c76ec0 |
+| mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 19 | `signoff --only mutants` | 4c76ec0 |
 | RTL line and branch coverage (both levels) | 90% | passed | `signoff --only coverage` | c99e9f5 |
 | setup WNS at SS after placement, slice | -55 ps or better | +91.0 ps | `make slice-report` | e059284 |
 | setup WNS at SS after placement, top | -55 ps or better | +23.0 ps | `make joiner-report` | 6932617 |
