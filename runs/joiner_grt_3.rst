@@ -2,7 +2,7 @@ Top: selects fenced below the slices, clock leaves balanced twice
 =================================================================
 
 Runs: the top's flow from the floorplan of commit f4baac5, with the changes
-below, on 4 to 8 threads in build folders of their own. The tree stage's
+below, on 4 to 10 threads in build folders of their own. The tree stage's
 database of each was also routed globally outside the flow without repair
 (``global_route -critical_nets_percentage 30 -resistance_aware``, clocks on
 M5 to M7), to read the paths by start and end before the flow's repair.
@@ -15,7 +15,11 @@ M5 to M7), to read the paths by start and end before the flow's repair.
 - run 6: commit 2e1cdf8, the same balance at the end of the tree stage. It
   was run on run 4's tree database in a session of its own, which is what the
   tree stage of that commit adds after its last step, and then taken on to
-  global route on 10 threads, where it stopped in the repair as run 4 did.
+  global route on 10 threads, where it stopped in the repair as run 4 did;
+- run 7: run 6's tree database again, with the flow's repair after global
+  route skipped and the same repair run in a hook after it, after
+  ``grt::set_resistance_aware 0``, so that the repair's reroutes were not
+  resistance-aware. It stopped on the same net, and the hook was not kept.
 
 Where the selects stood
 -----------------------
@@ -87,6 +91,8 @@ Tool lines
     run 6  [ERROR GRT-0183] Net net44112: heap underflow during 3D maze routing.
            (in repair_design after global route, 80 minutes in, at the progress line
            70000 | +0.8% | 251 | 3907 | 2111 | 3284, again on a net that the repair had added)
+    run 7  [ERROR GRT-0183] Net net44112: heap underflow during 3D maze routing.
+           (the same progress line and net as run 6)
 
 Run 4 stopped on a fault of the global router, which is known upstream for
 the 3D maze route that resistance-aware routing uses. Run 5 repeated with
@@ -96,9 +102,13 @@ stays on for the first route. Run 6 stopped on the same fault, near the end of
 the same repair, which took 80 minutes and 3,907 buffers, against 15 minutes in
 run 3. With the selects fenced, the 1,088 broadcast bits run the whole south
 strip to eight loads each, and the repair buffers them on global-route
-parasitics, each buffer rerouted incrementally. The next run repairs in a hook
-after the flow's global route, with the repair's reroutes not
-resistance-aware, and the global route stage of the flow's own repair skipped.
+parasitics, each buffer rerouted incrementally. Run 7 repeated that repair
+with its reroutes not resistance-aware, and stopped at the same progress line
+on the same net, so the fault follows the netlist that the repair builds and
+not the resistance-aware mode. Not yet done: the failing net's pins and the
+buffer that made it, read from a database written when the error is caught,
+and a planned buffer tree for the broadcast, so that the repair after global
+route has little to buffer.
 
 Run 5 balanced the leaves in a hook ahead of the flow's global route. That
 route, a second one in the same session, left the nets added in between

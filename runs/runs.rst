@@ -24,6 +24,7 @@ top tree 4, selects fenced  tree      -9.5     -10      +0.7      -         -   
 top global route 4          grt stop  -        -        -         -         -     -            joiner_grt_3.rst
 top global route 5          grt stop  -        -        -         -         -     -            joiner_grt_3.rst
 top global route 6          grt stop  -        -        -         -         -     -            joiner_grt_3.rst
+top global route 7          grt stop  -        -        -         -         -     -            joiner_grt_3.rst
 =========================== ========= ======== ======== ========= ========= ===== ============ ====================
 
 The area is the standard cells' (without macros or taps). Routed rows give sign-off's figures: setup at SS, hold at FF and the cell area of its own report. Global-route rows give the repair's last reading (WNS and its endpoint TNS) and the hold after the tree, from placement parasitics. The top's overflow is from a global route of its placed database outside the flow. A tree row gives the slack after the repair that follows the tree, from placement parasitics. Stopped rows (grt stop) ended on a tool fault or were stopped for one, as their record says. Mutation and bench runs are recorded in Bench and mutants.
