@@ -138,7 +138,7 @@ joiner-floorplan: joiner-synth
 
 joiner-place: joiner-floorplan
 	$(call stage,joiner,place) --after $(call stamp,joiner,floorplan) --input $(joiner_config) $(common_tcl) \
-	  flow/joiner/place_pre.tcl flow/joiner/stitch.tcl --output $(call results,joiner)/3_place.odb $(call results,joiner)/scan_chains.tsv \
+	  flow/joiner/place_pre.tcl flow/joiner/broadcast.tcl flow/joiner/stitch.tcl --output $(call results,joiner)/3_place.odb $(call results,joiner)/scan_chains.tsv \
 	  -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-place
 
 joiner-cts: joiner-place

@@ -232,7 +232,7 @@ The slice routes M1 to M6, and its supply pins are its M6 straps. A macro grid j
 Top
 ~~~
 
-The top is a row of the eight slices, slice n at the n-th place from the west, between a south strip and a north strip. A strip of about 20 um on the west side holds the AXI4-Lite slave, the configuration and status registers and the scan pins. The channels between slices are at most 12 um wide and carry each slice's configuration, status and reset up its west side. Each slice's register stage (`joiner_slice_port`) is synthesized as a module of its own, because the eight stages' timeout and reset registers are equal and would otherwise be merged into one set. Its configuration and reset registers are placed in the slice's west channel beside the pins that they drive, so the wire from the west strip has a whole cycle, and its status registers are left to the placer. The south strip holds the plane registers, the crossbar near the die's centre and the broadcast, whose 1,104 bits run the whole width on M4 and M6 (M7 is vertical, and M8 and M9 carry power). The north strip holds the merge tree, with level 1 above each pair of slices and level 3 at the centre. The strips' heights are set from global-route congestion.
+The top is a row of the eight slices, slice n at the n-th place from the west, between a south strip and a north strip. A strip of about 20 um on the west side holds the AXI4-Lite slave, the configuration and status registers and the scan pins. The channels between slices are at most 12 um wide and carry each slice's configuration, status, reset and scan wires up its west side. A slice blocks M1 to M6 over its whole area, so a wire can cross the row of slices only in the south or north strip. Each slice's register stage (`joiner_slice_port`) is synthesized as a module of its own, because the eight stages' timeout and reset registers are equal and would otherwise be merged into one set. Its registers are placed at the south end of the slice's west channel, so the wire from the west strip runs straight along the south strip with a whole cycle, and only the short wire up the channel counts against the slice's input budget. The scan pins of slices 1 to 7 are reached through a buffer at the same place. The south strip holds the plane registers, the crossbar near the die's centre and the broadcast. Each slice's select is fenced in a band 12 um high under the slice's data pins. The 1,088 beat bits that reach every select have one buffer under each select, chained outwards from the centre, and their trunks are stacked in 28 levels over the lower part of the strip, so that their horizontal wires spread over the strip's height (on M2 to M6, since M7 is vertical and M8 and M9 carry power). The north strip holds the merge tree, with level 1 above each pair of slices and level 3 at the centre. The strips' heights are set from global-route congestion.
 
 ============================================ =====================
 pins                                         edge

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common spares.tcl]
 
-# the slices' register stages, held in their channels, go back to the legalizer
-foreach name $::slice_port_cells {
+# the slices' register stages, scan repeaters and beat trunks go back to the legalizer
+foreach name [concat $::slice_port_cells $::scan_repeaters $::broadcast_cells] {
   [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
 
