@@ -14,12 +14,25 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# The tree builder's non-default rules come off the clock nets before the
+# first global route. With them, the repair after global route stopped twice in
+# the router's 3D maze route (GRT-0183, heap underflow) on nets that it had
+# added, and without them the same repair ran to the end.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 1003 "non-default rules taken off $ndr_nets nets"
+
 set_routing_layers -clock M5-M7
 set resistance_aware {}
 if {$::env(ENABLE_RESISTANCE_AWARE)} {
   set resistance_aware -resistance_aware
 }
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$resistance_aware
+global_route {*}$::env(CLOCK_ROUTE_ARGS) {*}$resistance_aware
 set_propagated_clock [all_clocks]
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -global_routing

@@ -20,6 +20,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/joiner/cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/joiner/grt_pre.tcl
 export ENABLE_RESISTANCE_AWARE = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 30
+# the flow clears GLOBAL_ROUTE_ARGS before the tree stage, whose leaf balance
+# routes globally too
+export CLOCK_ROUTE_ARGS = $(GLOBAL_ROUTE_ARGS)
 
 # finishing: filler cells only, as in the slice, and the slices' layout merged in
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/../final.gds
