@@ -4,7 +4,7 @@ The cross-plane reduction joiner of a four-plane AI NIC. It adds the FP32 partia
 
 ![placed top](runs/joiner_place.png)
 
-This revision is not signed off. The slice passes its whole sign-off run (SIGNOFF PASS, record "Slice rebuilt with buffered scan outputs: SIGNOFF PASS" in runs/). The top's last whole run (record "Top routed to GDS and signed off whole") misses setup at SS by 233.4 ps, hold at FF by 73.2 ps, port-register skew (129.8 ps against 55.6), clock slew, electrical slew and capacitance, and IR drop (VSS 12.11%, VDD 3.75%, against 2.5%), and its level check fails with them. The top's flow has been changed since for the causes found (merged slice register stages, the slices' selects placed at the die's centre, clock leaves skewed by the tree builder's repair and by routing, and supply rails below the slices without vias). The records "Top global route after the register-stage and clock changes" and "Top: selects fenced below the slices, clock leaves balanced twice" give what the changed flow reached before routing. With the selects fenced, the repair after global route stops on a fault of the global router (GRT-0183), so the top has not been routed again yet. Every miss is listed in signoff/pending. The RTL is frozen at commit 92a6a95 (Cross-plane reduction joiner, section RTL freeze).
+This revision is not signed off. The slice passes its whole sign-off run (SIGNOFF PASS, record "Slice rebuilt with buffered scan outputs: SIGNOFF PASS" in runs/). The top's last whole run (record "Top routed to GDS and signed off whole") misses setup at SS by 233.4 ps, hold at FF by 73.2 ps, port-register skew (129.8 ps against 55.6), clock slew, electrical slew and capacitance, and IR drop (VSS 12.11%, VDD 3.75%, against 2.5%), and its level check fails with them. The top's flow has been changed since for the causes found (merged slice register stages, the slices' selects placed at the die's centre, clock leaves skewed by the tree builder's repair and by routing, and supply rails below the slices without vias). The records "Top global route after the register-stage and clock changes", "Top: selects fenced below the slices, clock leaves balanced twice" and "Top: register stages, scan pins and beat trunks planned round the slices" give what the changed flow reached before routing. The last of them, with the register stages and slice scan pins at the channels' south ends and a planned trunk for each beat bit, reaches global route with no setup miss and hold 17.8 ps short on the status registers of one slice, and the top is not yet routed from it. Every miss is listed in signoff/pending. The RTL is frozen at commit 92a6a95 (Cross-plane reduction joiner, section RTL freeze).
 
 ## Targets and results
 
