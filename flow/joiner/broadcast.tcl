@@ -66,7 +66,7 @@ foreach trunk $trunks {
       set box [dict get $::select_boxes $index]
       set x [expr {(([lindex $box 0] + [lindex $box 2]) / 2 + $offset) / $site_width * $site_width}]
       set buffer [odb::dbInst_create $block $buffer_master "broadcast_${bit}_$index"]
-      set output [odb::dbNet_create $block "broadcast_${bit}_$index"]
+      set output [odb::dbNet_create $block "broadcast_${bit}_${index}_net"]
       [$buffer findITerm A] connect $upstream
       [$buffer findITerm Y] connect $output
       foreach iterm [dict get $loads $index] {

@@ -124,7 +124,7 @@ dict for {index slice} $slices {
       utl::error FLW 1000 "[$slice getName]/$pin is not connected"
     }
     set buffer [odb::dbInst_create $block $buffer_master "scan_${direction}_repeater_${index}_$bit"]
-    set inner [odb::dbNet_create $block "scan_${direction}_repeater_${index}_$bit"]
+    set inner [odb::dbNet_create $block "scan_${direction}_repeater_${index}_${bit}_net"]
     $iterm disconnect
     $iterm connect $inner
     if {$direction eq "in"} {
