@@ -138,5 +138,54 @@ slice 7. In run 11 the two left are
 scan_out[29]. 96 of the 158 slew misses are in ``g_level1[0]``, the first merge
 level above slices 0 and 1, which was not read further.
 
-Not done here: the routed top and its sign-off run, the hold misses at the
-status registers, and the tree's top levels moved out of the channels.
+Run 12 routed and signed off
+----------------------------
+
+Detailed routing took 56 minutes on 8 threads (24 GB) and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+
+The first whole run stopped in equiv: the netlist that sign-off writes named
+each trunk and scan buffer's output net like the buffer itself, which Yosys
+refuses (``Failed to detect width for identifier \scan_in_repeater_1_0``).
+The flow now names those nets with ``_net`` at the end. The database signed off
+here is run 12's filled database with its 8,760 such nets renamed to those
+names by a one-off script (8,704 trunk and 56 scan nets), followed by the
+flow's final report and GDS steps. A rebuild of the top from this commit has
+not been run.
+
+``signoff run signoff/joiner.toml -j 8 --record``, against the last whole run
+(commit b03f5fd, record "Top routed to GDS and signed off whole"):
+
+================================== =================== ==========================
+check                              b03f5fd             this run
+================================== =================== ==========================
+setup at SS (func)                 -233.4 ps, 1,811    -85.4 ps, 7 endpoints
+hold at FF                         -73.2 ps, 479       -34.0 ps, 57 endpoints
+hold at SS and TT                  -27.4 ps at TT      -27.1 / -28.2 ps, 4 / 5
+slew over 0.32 ns at SS            271 pins            2 pins (0.344 ns)
+clock slew at TT over 60 ps        205 pins            2 pins (73.8 ps)
+port-register skew                 129.8 ps            within 55.6 ps
+static IR drop, VSS / VDD          12.11% / 3.75%      3.83% / 3.74%
+router violations, LVS, DRC        0, fail, fail       0, pass, see below
+================================== =================== ==========================
+
+The setup misses are the functional-mode budget of the scan ports (scan_in[30]
+to u_slice_7/scan_in[2]). The hold misses at FF are the status registers of
+the slices' register stages (u_slice_7/sts_uncorrected to
+``g_slice[7].u_port/event_uncorrected``), which the repair after global route
+could not mend, and at SS and TT scan_in[35] into the first merge level's
+scan input. Both IR figures now stand at slice 5, inside its footprint.
+
+Flat timing (``make flat-timing``, both routed netlists with their
+parasitics): SS setup -176.2 ps on 26 endpoints (scan_in[30] through slice 7
+in functional mode, then plane_valid into the plane ports' clock gates at
+-63.9 ps), SS hold -3.8 ps on 1; FF setup +94.4 ps, FF hold -34.5 ps on 152
+endpoints (-999.5 ps in all), the worst again the status registers of slices 6
+and 7. The project's flat timing script counted an input port that drives
+nothing as an unannotated driver that was not a pin, and failed there; it now
+takes ports as drivers.
+
+Not done here: the hold misses at the status registers, the scan ports'
+functional budget, the drop at the slices, and the tree's top levels moved out
+of the channels.

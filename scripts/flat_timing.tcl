@@ -67,11 +67,15 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    puts "FAIL  unannotated driver $name is not a pin"
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    # an input port drives the top net of its own name
+    set net [get_nets -quiet $name]
+  } else {
+    puts "FAIL  unannotated driver $name is neither a pin nor a port"
     exit 1
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     incr unannotated
   } else {
