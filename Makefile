@@ -124,7 +124,7 @@ slice-check: slice-place
 
 # top
 
-.PHONY: joiner-synth joiner-floorplan joiner-place joiner-cts joiner-grt joiner-route joiner-eco joiner-vt joiner-final joiner-gds
+.PHONY: joiner-synth joiner-floorplan joiner-place joiner-cts joiner-grt joiner-route joiner-eco joiner-vt joiner-repair joiner-final joiner-gds
 .PHONY: joiner-files joiner-report joiner-check
 joiner-synth: slice-views
 	$(call orfs,joiner) SLICE_VIEWS=$(views) do-yosys-canonicalize
@@ -173,11 +173,10 @@ eco-run:
 	cp $(call results,joiner)/5_route.sdc $(eco_results)/5_1_grt.sdc
 	$(call orfs,joiner) SLICE_VIEWS=$(views) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# threshold swaps on the ECO's routed top, which move no cell and no wire; the
-# result is the finishing stage's input
+# threshold swaps on the ECO's routed top, which move no cell and no wire
 joiner-vt: joiner-eco
 	$(call stage,joiner,vt) --after $(call stamp,joiner,eco) --input $(joiner_route) flow/joiner/eco.mk flow/joiner/vt_swap.tcl flow/joiner/vt_apply.tcl \
-	  --output $(call results,joiner)/6_1_fill.odb \
+	  --output $(eco_results)/5_vt.odb \
 	  -- $(MAKE) --no-print-directory vt-run
 
 .PHONY: vt-run
@@ -186,11 +185,39 @@ vt-run:
 	$(call orfs,joiner) SLICE_VIEWS=$(views) FLOW_VARIANT=eco VT_SWAPS=$(eco_results)/vt_swaps.tsv \
 	  run RUN_SCRIPT=$(CURDIR)/flow/joiner/vt_swap.tcl RUN_LOG_NAME_STEM=6_0_vt_swap
 	$(call orfs,joiner) SLICE_VIEWS=$(views) FLOW_VARIANT=eco VT_SWAPS=$(eco_results)/vt_swaps.tsv \
-	  VT_OUTPUT=$(call results,joiner)/6_1_fill.odb run RUN_SCRIPT=$(CURDIR)/flow/joiner/vt_apply.tcl RUN_LOG_NAME_STEM=6_0_vt_apply
+	  VT_OUTPUT=$(eco_results)/5_vt.odb run RUN_SCRIPT=$(CURDIR)/flow/joiner/vt_apply.tcl RUN_LOG_NAME_STEM=6_0_vt_apply
+
+# the last hold, slew and clock repairs, routed in the same session; the hold
+# misses come from timing across the hierarchy of the swapped top, the fast
+# corner first; the result is the finishing stage's input
+REPAIR_HOLD_TARGET := 4
+repair_flat = FLAT_HOLD_TARGET=$(REPAIR_HOLD_TARGET) FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
+  FLAT_SLICE_NETLIST=$(call results,slice)/6_final.v FLAT_SLICE_SPEF=$(call results,slice)/6_final.spef \
+  FLAT_TOP_NETLIST=$(eco_results)/5_vt.v FLAT_TOP_SPEF=$(eco_results)/5_vt_swap.spef \
+  FLAT_SDC=$(CURDIR)/constraints/joiner_func.sdc FLAT_REPORT=$(eco_results)/$(3) \
+  sta -no_init -exit scripts/flat_holds.tcl > $(eco_results)/$(3:.tsv=.log) 2>&1; \
+  grep -q "^hold list written" $(eco_results)/$(3:.tsv=.log)
+
+joiner-repair: joiner-vt slice-final
+	$(call stage,joiner,repair) --after $(call stamp,joiner,vt) $(call stamp,slice,final) \
+	  --input $(joiner_route) flow/joiner/eco.mk flow/joiner/repair.tcl flow/joiner/repair_netlist.tcl \
+	    scripts/flat_load.tcl scripts/flat_holds.tcl \
+	  --output $(call results,joiner)/6_1_fill.odb \
+	  -- $(MAKE) --no-print-directory repair-run NUM_CORES=$(ECO_CORES)
+
+.PHONY: repair-run
+repair-run:
+	$(call orfs,joiner) SLICE_VIEWS=$(views) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/joiner/repair_netlist.tcl \
+	  RUN_LOG_NAME_STEM=6_0_repair_netlist
+	$(call repair_flat,fast,FAST,holds_fast.tsv)
+	FLAT_HOLD_OTHER=$(eco_results)/holds_fast.tsv $(call repair_flat,slow,SLOW,holds.tsv)
+	$(call orfs,joiner) SLICE_VIEWS=$(views) FLOW_VARIANT=eco REPAIR_OUTPUT=$(call results,joiner)/6_1_fill.odb \
+	  REPAIR_HOLDS=$(eco_results)/holds.tsv REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/joiner/repair.tcl RUN_LOG_NAME_STEM=6_0_repair
 	$(call orfs,joiner) SLICE_VIEWS=$(views) do-6_1_fill.sdc
 
-joiner-final: joiner-vt
-	$(call stage,joiner,final) --after $(call stamp,joiner,vt) \
+joiner-final: joiner-repair
+	$(call stage,joiner,final) --after $(call stamp,joiner,repair) \
 	  --input $(joiner_route) flow/joiner/final.tcl \
 	  --output $(call results,joiner)/6_final.odb $(call results,joiner)/6_final.spef \
 	  -- $(call orfs,joiner) SLICE_VIEWS=$(views) do-6_final.sdc do-6_report elapsed

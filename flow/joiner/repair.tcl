@@ -1,0 +1,283 @@
+# Second repair round on the routed top, after the threshold swaps. Sign-off of
+# run 15 left hold misses on 17 endpoints, slew on three nets, one clock pin
+# over the clock slew limit and three port registers too late at FF. Each is
+# mended here with the smallest change, against the parasitics that the swap
+# stage extracted from these wires, and only the nets that change are routed
+# again, in this session. No extraction runs here, since it drops the router's
+# patches from the database in memory.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_vt.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# routed parasitics; read again after a change of flavour, which leaves the
+# changed cell's nets without them
+proc routed_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_vt_swap.spef
+  }
+}
+
+proc repair_report {label} {
+  utl::info FLW 1050 "$label"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -violators
+}
+
+routed_parasitics
+repair_report "before the repairs"
+
+# cells as routed, so that only new and resized cells are legalized
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+set layers $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
+set_global_routing_layer_adjustment $layers 0.25
+set_routing_layers -signal $layers -clock M5-$::env(ECO_TOP_LAYER)
+remove_fillers
+global_route -start_incremental -allow_congestion
+
+# Each change names the cell as run 15 left it and fails on any other, so that
+# a rebuild that moves away from that database stops here.
+set touched_nets [dict create]
+
+# by the timer's name, which keeps the brackets of generate blocks unescaped
+proc db_inst {name} {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    return NULL
+  }
+  return [sta::sta_to_db_inst $cell]
+}
+
+proc change_cell {name from to} {
+  global db
+  set inst [db_inst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+    utl::error FLW 1051 "$name is not a $from"
+  }
+  if {![$inst swapMaster [$db findMaster $to]]} {
+    utl::error FLW 1052 "swapMaster failed on $name"
+  }
+}
+
+proc touch_nets {inst} {
+  global touched_nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [$net getName] 1
+    }
+  }
+}
+
+# same footprint, so no wire changes
+# the split leaf of the register block: strobe_seen's clock pin read 62.9 ps
+# at TT against 60
+change_cell eco_clock_split_219948 BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+# the register write strobe's delay cell drives 16 loads at 347 ps at SS; in
+# SLVT the hold of inject_slice[6] through it fell to -2 ps at FF, in LVT it
+# stays positive
+change_cell u_registers/hold20018 HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L
+routed_parasitics
+
+# new footprints
+# an HB1 delay cell drives 84 um of the broadcast at 414 ps at SS, with 190 ps
+# of hold slack at FF
+change_cell wire19949 HB1xp67_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+touch_nets [db_inst wire19949]
+# the merge's select drives 50 loads at 329 ps at SS
+change_cell {g_level1[2].u_merge/_2201_} AND2x4_ASAP7_75t_SL AND2x6_ASAP7_75t_SL
+touch_nets [db_inst {g_level1[2].u_merge/_2201_}]
+
+# Port registers of the host output stage arrive 63.8 ps after the mean of
+# the clk port registers at FF, against 55.6, while SS sits 22 ps after its
+# mean. One of the leaf's four delay buffers goes (15 ps at FF, 25 at SS).
+set delay_buffer [db_inst clkbuf_leaf_delay_2]
+if {$delay_buffer eq "NULL" || [[$delay_buffer getMaster] getName] ne "BUFx4_ASAP7_75t_L"} {
+  utl::error FLW 1053 "clkbuf_leaf_delay_2 is not the leaf's delay buffer"
+}
+set feed [[$delay_buffer findITerm A] getNet]
+set leaf [[$delay_buffer findITerm Y] getNet]
+$feed setDoNotTouch 0
+$leaf setDoNotTouch 0
+foreach iterm [$leaf getITerms] {
+  if {[$iterm getInst] ne $delay_buffer} {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+}
+odb::dbInst_destroy $delay_buffer
+odb::dbNet_destroy $leaf
+$feed setDoNotTouch 1
+dict set touched_nets [$feed getName] 1
+utl::info FLW 1054 "clkbuf_leaf_delay_2 removed, its loads on [$feed getName]"
+
+# Hold: every endpoint under the target at either corner gets a chain of
+# delay cells on the latest pin of its path whose setup slack at the slow
+# corner takes the chain's delay and a margin. The misses, slacks and pins come
+# from timing across the hierarchy (scripts/flat_holds.tcl on this database),
+# since the slice's view times its outputs by their longest paths; what this
+# session's own timing still reads under the target after those chains gets a
+# chain too. A chain is counted with the cells' least delays at each corner
+# and checked against setup with their most, as read in run 15's reports.
+set hold_target $::env(REPAIR_HOLD_TARGET)
+set setup_margin 30.0
+set slow_cell HB4xp67_ASAP7_75t_R
+set fine_cell BUFx2_ASAP7_75t_R
+set least_fast [dict create $slow_cell 36.0 $fine_cell 10.5]
+set least_slow [dict create $slow_cell 85.0 $fine_cell 20.0]
+set most_slow [dict create $slow_cell 115.0 $fine_cell 34.0]
+
+proc chain_cells {fast_need slow_need} {
+  global slow_cell fine_cell least_fast least_slow
+  set slow_count [expr {max(0, int(floor(max($fast_need / [dict get $least_fast $slow_cell],
+    $slow_need / [dict get $least_slow $slow_cell]))))}]
+  set fast_rest [expr {$fast_need - $slow_count * [dict get $least_fast $slow_cell]}]
+  set slow_rest [expr {$slow_need - $slow_count * [dict get $least_slow $slow_cell]}]
+  set fine_count [expr {max(0, int(ceil(max($fast_rest / [dict get $least_fast $fine_cell],
+    $slow_rest / [dict get $least_slow $fine_cell]))))}]
+  return [concat [lrepeat $slow_count $slow_cell] [lrepeat $fine_count $fine_cell]]
+}
+
+set chains 0
+proc add_chain {endpoint cells site} {
+  global chains dbu
+  set pin [get_pins $site]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set step 0
+  foreach cell $cells {
+    set new [insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $cell -location $location \
+      -buffer_name repair_hold_${chains}_$step -net_name repair_hold_${chains}_${step}_net]
+    touch_nets [sta::sta_to_db_inst $new]
+    incr step
+  }
+  incr chains
+}
+
+proc chain_delay {cells} {
+  global most_slow
+  set delay 0.0
+  foreach cell $cells {
+    set delay [expr {$delay + [dict get $most_slow $cell]}]
+  }
+  return $delay
+}
+
+# across the hierarchy
+set flat_chains 0
+set list [open $::env(REPAIR_HOLDS)]
+foreach line [split [string trim [read $list]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  set fields [split $line \t]
+  lassign $fields endpoint fast_slack slow_slack
+  set cells [chain_cells [expr {$hold_target - $fast_slack}] [expr {$hold_target - $slow_slack}]]
+  if {[llength $cells] == 0} {
+    continue
+  }
+  set needed [expr {[chain_delay $cells] + $setup_margin}]
+  set site ""
+  foreach candidate [lrange $fields 3 end] {
+    lassign [split $candidate " "] name setup_slack
+    if {$setup_slack >= $needed && [llength [get_pins -quiet $name]] == 1} {
+      set site $name
+      break
+    }
+  }
+  if {$site eq ""} {
+    utl::warn FLW 1055 "$endpoint: hold $fast_slack ps at FF, $slow_slack ps at SS, no pin of its path has [format %.1f $needed] ps of setup slack"
+    continue
+  }
+  add_chain $endpoint $cells $site
+  utl::info FLW 1056 "$endpoint: hold $fast_slack ps at FF, $slow_slack ps at SS, [llength $cells] cells at $site"
+  incr flat_chains
+}
+close $list
+utl::info FLW 1057 "$flat_chains hold chains from timing across the hierarchy"
+
+# in this session, where the chains above and the changes before them count
+set hold_paths {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 500 -endpoint_path_count 1] {
+  set pins {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  lappend hold_paths [list [get_full_name [get_property $path endpoint]] [get_property $path slack] [lreverse $pins]]
+}
+set own_chains 0
+foreach item $hold_paths {
+  lassign $item endpoint hold_slack pins
+  set need [expr {$hold_target - $hold_slack}]
+  set cells [chain_cells $need $need]
+  set needed [expr {[chain_delay $cells] + $setup_margin}]
+  set site ""
+  foreach pin_name $pins {
+    if {[get_property [get_pins $pin_name] slack_max] >= $needed} {
+      set site $pin_name
+      break
+    }
+  }
+  if {$site eq ""} {
+    utl::warn FLW 1055 "$endpoint: hold [format %.1f $hold_slack] ps, no pin of its path has [format %.1f $needed] ps of setup slack"
+    continue
+  }
+  add_chain $endpoint $cells $site
+  utl::info FLW 1056 "$endpoint: hold [format %.1f $hold_slack] ps, [llength $cells] cells at $site"
+  incr own_chains
+}
+utl::info FLW 1061 "$own_chains hold chains from this session's timing"
+
+# only new and resized cells move
+set moved 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $routed_masters $name] && [dict get $routed_masters $name] eq $master} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr moved
+    touch_nets $inst
+  }
+}
+utl::info FLW 1058 "$moved new or resized cells"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# every net at a changed cell is routed again
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 1059 "[dict size $touched_nets] nets routed again"
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_repair_drc.rpt -verbose 1
+check_antennas
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+if {![design_is_routed]} {
+  utl::error FLW 1060 "unrouted nets after the repair"
+}
+orfs_write_db $::env(REPAIR_OUTPUT)
