@@ -187,32 +187,16 @@ vt-run:
 	$(call orfs,joiner) SLICE_VIEWS=$(views) FLOW_VARIANT=eco VT_SWAPS=$(eco_results)/vt_swaps.tsv \
 	  VT_OUTPUT=$(eco_results)/5_vt.odb run RUN_SCRIPT=$(CURDIR)/flow/joiner/vt_apply.tcl RUN_LOG_NAME_STEM=6_0_vt_apply
 
-# the last hold, slew and clock repairs, routed in the same session; the hold
-# misses come from timing across the hierarchy of the swapped top, the fast
-# corner first; the result is the finishing stage's input
-REPAIR_HOLD_TARGET := 4
-repair_flat = FLAT_HOLD_TARGET=$(REPAIR_HOLD_TARGET) FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
-  FLAT_SLICE_NETLIST=$(call results,slice)/6_final.v FLAT_SLICE_SPEF=$(call results,slice)/6_final.spef \
-  FLAT_TOP_NETLIST=$(eco_results)/5_vt.v FLAT_TOP_SPEF=$(eco_results)/5_vt_swap.spef \
-  FLAT_SDC=$(CURDIR)/constraints/joiner_func.sdc FLAT_REPORT=$(eco_results)/$(3) \
-  sta -no_init -exit scripts/flat_holds.tcl > $(eco_results)/$(3:.tsv=.log) 2>&1; \
-  grep -q "^hold list written" $(eco_results)/$(3:.tsv=.log)
-
-joiner-repair: joiner-vt slice-final
-	$(call stage,joiner,repair) --after $(call stamp,joiner,vt) $(call stamp,slice,final) \
-	  --input $(joiner_route) flow/joiner/eco.mk flow/joiner/repair.tcl flow/joiner/repair_netlist.tcl \
-	    scripts/flat_load.tcl scripts/flat_holds.tcl \
+# the last hold, slew and clock repairs, routed in the same session; the result
+# is the finishing stage's input
+joiner-repair: joiner-vt
+	$(call stage,joiner,repair) --after $(call stamp,joiner,vt) --input $(joiner_route) flow/joiner/eco.mk flow/joiner/repair.tcl \
 	  --output $(call results,joiner)/6_1_fill.odb \
 	  -- $(MAKE) --no-print-directory repair-run NUM_CORES=$(ECO_CORES)
 
 .PHONY: repair-run
 repair-run:
-	$(call orfs,joiner) SLICE_VIEWS=$(views) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/joiner/repair_netlist.tcl \
-	  RUN_LOG_NAME_STEM=6_0_repair_netlist
-	$(call repair_flat,fast,FAST,holds_fast.tsv)
-	FLAT_HOLD_OTHER=$(eco_results)/holds_fast.tsv $(call repair_flat,slow,SLOW,holds.tsv)
 	$(call orfs,joiner) SLICE_VIEWS=$(views) FLOW_VARIANT=eco REPAIR_OUTPUT=$(call results,joiner)/6_1_fill.odb \
-	  REPAIR_HOLDS=$(eco_results)/holds.tsv REPAIR_HOLD_TARGET=$(REPAIR_HOLD_TARGET) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/joiner/repair.tcl RUN_LOG_NAME_STEM=6_0_repair
 	$(call orfs,joiner) SLICE_VIEWS=$(views) do-6_1_fill.sdc
 

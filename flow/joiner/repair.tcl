@@ -121,13 +121,10 @@ utl::info FLW 1054 "clkbuf_leaf_delay_2 removed, its loads on [$feed getName]"
 
 # Hold: every endpoint under the target at either corner gets a chain of
 # delay cells on the latest pin of its path whose setup slack at the slow
-# corner takes the chain's delay and a margin. The misses, slacks and pins come
-# from timing across the hierarchy (scripts/flat_holds.tcl on this database),
-# since the slice's view times its outputs by their longest paths; what this
-# session's own timing still reads under the target after those chains gets a
-# chain too. A chain is counted with the cells' least delays at each corner
-# and checked against setup with their most, as read in run 15's reports.
-set hold_target $::env(REPAIR_HOLD_TARGET)
+# corner takes the chain's delay and a margin. A chain is counted with the
+# cells' least delays at each corner and checked against setup with their most,
+# as read in run 15's reports.
+set hold_target 4.0
 set setup_margin 30.0
 set slow_cell HB4xp67_ASAP7_75t_R
 set fine_cell BUFx2_ASAP7_75t_R
@@ -171,40 +168,7 @@ proc chain_delay {cells} {
   return $delay
 }
 
-# across the hierarchy
-set flat_chains 0
-set list [open $::env(REPAIR_HOLDS)]
-foreach line [split [string trim [read $list]] "\n"] {
-  if {$line eq ""} {
-    continue
-  }
-  set fields [split $line \t]
-  lassign $fields endpoint fast_slack slow_slack
-  set cells [chain_cells [expr {$hold_target - $fast_slack}] [expr {$hold_target - $slow_slack}]]
-  if {[llength $cells] == 0} {
-    continue
-  }
-  set needed [expr {[chain_delay $cells] + $setup_margin}]
-  set site ""
-  foreach candidate [lrange $fields 3 end] {
-    lassign [split $candidate " "] name setup_slack
-    if {$setup_slack >= $needed && [llength [get_pins -quiet $name]] == 1} {
-      set site $name
-      break
-    }
-  }
-  if {$site eq ""} {
-    utl::warn FLW 1055 "$endpoint: hold $fast_slack ps at FF, $slow_slack ps at SS, no pin of its path has [format %.1f $needed] ps of setup slack"
-    continue
-  }
-  add_chain $endpoint $cells $site
-  utl::info FLW 1056 "$endpoint: hold $fast_slack ps at FF, $slow_slack ps at SS, [llength $cells] cells at $site"
-  incr flat_chains
-}
-close $list
-utl::info FLW 1057 "$flat_chains hold chains from timing across the hierarchy"
-
-# in this session, where the chains above and the changes before them count
+# read after the changes above
 set hold_paths {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 500 -endpoint_path_count 1] {
   set pins {}
@@ -237,7 +201,7 @@ foreach item $hold_paths {
   utl::info FLW 1056 "$endpoint: hold [format %.1f $hold_slack] ps, [llength $cells] cells at $site"
   incr own_chains
 }
-utl::info FLW 1061 "$own_chains hold chains from this session's timing"
+utl::info FLW 1057 "$own_chains hold chains"
 
 # only new and resized cells move
 set moved 0
