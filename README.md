@@ -4,7 +4,7 @@ The cross-plane reduction joiner of a four-plane AI NIC. It adds the FP32 partia
 
 ![routed top](runs/joiner_route.png)
 
-This revision is not signed off. The slice passes its whole sign-off run (SIGNOFF PASS, record "Slice rebuilt with buffered scan outputs: SIGNOFF PASS" in runs/, repeated with the same figures on a rebuild from an empty build folder). The top was rebuilt from an empty build folder and taken through the ECO stage, now routed by the flow's own route stage, and a stage of threshold swaps (runs 14 and 15, record "Top: the ECO routed by the flow's own route stage, and threshold swaps"). Its whole sign-off run passes setup at every corner (+0.1 ps), static IR drop and power, and misses hold at FF by 39.6 ps on 11 endpoints (an aclk to clk crossing), at SS by 15.1 ps on 5 and at TT by 4.5 ps on 1, clock slew on 1 pin (62.9 ps against 60), port-register skew at FF (63.8 ps against 55.6) and slew on 32 pins at SS. Routing, DRC and LVS failed in run 14 because the swap stage extracted parasitics before writing its database, which drops the router's patches (sign-off: "no wire has a patch"); with the swaps applied in a session without extraction (run 15), routing, DRC and LVS pass. Flat timing misses hold at SS and FF and setup at SS by 26.3 ps. All 37 scan chains of the top shift. Every miss is listed in signoff/pending. The RTL is frozen at commit 92a6a95 (Cross-plane reduction joiner, section RTL freeze).
+This revision is not signed off. The slice passes its whole sign-off run (SIGNOFF PASS, record "Slice rebuilt with buffered scan outputs: SIGNOFF PASS" in runs/). The top passes its whole sign-off run (SIGNOFF PASS, run 19) after a repair stage on its routed database that mends the last hold, slew, clock-slew and port-skew misses and routes only the changed nets again (record "Top: a repair stage on the routed top, and hold across the hierarchy"): setup +0.2 ps and hold +2.9 ps at SS, hold +4.2 ps at FF, routing, DRC and LVS clean. The project's own flat timing across the hierarchy still fails: hold at SS by 37.8 ps on 593 endpoints and at FF by 30.1 ps on 864, all on first-level merge registers behind the slices' outputs, because the slice's timing view carries only the longest path to each output and the top, and sign-off with it, times hold from that arc. Setup in flat timing misses by 26.4 ps on 8 input-port paths whose budget counts from a different mean clock arrival. All 37 scan chains of the top shift. Every miss is listed in signoff/pending. The RTL is frozen at commit 92a6a95 (Cross-plane reduction joiner, section RTL freeze).
 
 ## Targets and results
 
@@ -21,16 +21,16 @@ This revision is not signed off. The slice passes its whole sign-off run (SIGNOF
 | slice utilization | 53% | 53.39% placed | `make target-run LEVEL=slice target_stage=6_final` | d90bd97 |
 | channels between slices | at most 12 um | 12.0 um | `make target-run LEVEL=joiner` | 6932617 |
 | SLVT share of cells (slice / top) | at most 32% | 19.9% routed / 24.5% routed | `make target-run target_stage=6_final` | d90bd97 / 90d94f0 |
-| scan chains (slice / top) | 4 per slice, own chains at the top | 4 of 1,620 to 1,621 / 4 of 1,908 to 1,909 and 1 of 78; all 37 shift (run 14) | `make scan-check` | 6932617 / 90d94f0 |
+| scan chains (slice / top) | 4 per slice, own chains at the top | 4 of 1,620 to 1,621 / 4 of 1,908 to 1,909 and 1 of 78; all 37 shift (run 18) | `make scan-check` | 6932617 / ceefcc0 |
 | control outputs known after reset (four-state) | none unknown | 0 of 400 cycles | `make x-check` | e059284 |
 | cells at first synthesis (slice / top) | 26,000 / 18,000 estimated | 43,351 / 46,605 | `make slice-synth joiner-synth` | c99e9f5 |
 | setup at SS and hold at FF, routed, with parasitics (slice) | 0 or better | +27.1 ps / +5.4 ps | `signoff run signoff/slice.toml` | d90bd97 |
-| setup at SS and hold at FF, routed, with parasitics (top) | 0 or better | +0.1 ps / -39.6 ps (hold open) | `signoff run signoff/joiner.toml` | 90d94f0 |
-| setup at SS and hold at FF across the hierarchy (flat) | 0 or better | -26.3 ps / -39.6 ps (open) | `make flat-timing` | 90d94f0 |
-| skew at port registers (slice / top) | at most 55.6 ps | 44.1 ps / 33.7 ps at SS, 63.8 ps at FF (open) | `signoff run`, `make target-run` | d90bd97 / 90d94f0 |
-| static IR drop (slice / top) | 0.5% / 2.5% | VDD 0.452%, VSS 0.445% / VDD 1.87%, VSS 2.24% | `signoff run` | d90bd97 / 90d94f0 |
-| DRC, LVS, antennas (slice / top) | clean | clean (the kit has no antenna rules) / clean (run 15) | `signoff run` | d90bd97 / a364ac7 |
-| sign-off (slice / top) | SIGNOFF PASS | SIGNOFF PASS / OPEN (slack, clocks, electrical; run 15) | `signoff run` | d90bd97 / a364ac7 |
+| setup at SS and hold at FF, routed, with parasitics (top) | 0 or better | +0.2 ps / +4.2 ps (SS hold +2.9 ps) | `signoff run signoff/joiner.toml` | ceefcc0 |
+| setup at SS and hold at FF across the hierarchy (flat) | 0 or better | -26.4 ps / -30.1 ps, SS hold -37.8 ps (open) | `make flat-timing` | ceefcc0 |
+| skew at port registers (slice / top) | at most 55.6 ps | 44.1 ps / 25.8 ps at SS, 49.7 ps at FF | `signoff run`, `make target-run` | d90bd97 / ceefcc0 |
+| static IR drop (slice / top) | 0.5% / 2.5% | VDD 0.452%, VSS 0.445% / VDD 1.87%, VSS 2.24% | `signoff run` | d90bd97 / ceefcc0 |
+| DRC, LVS, antennas (slice / top) | clean | clean (the kit has no antenna rules) / clean (run 19) | `signoff run` | d90bd97 / ceefcc0 |
+| sign-off (slice / top) | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS (run 19; flat timing, the project's own check, open) | `signoff run` | d90bd97 / ceefcc0 |
 
 The slice's utilization after placement and every check that needs a routed database are open, and are listed in signoff/pending. The port-register skew figures are trivial until the clock trees are built.
 
