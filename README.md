@@ -4,7 +4,7 @@ The cross-plane reduction joiner of a four-plane AI NIC. It adds the FP32 partia
 
 ![routed top](runs/joiner_route.png)
 
-This revision is not signed off. The slice passes its whole sign-off run (SIGNOFF PASS, record "Slice rebuilt with buffered scan outputs: SIGNOFF PASS" in runs/). The top passes its whole sign-off run (SIGNOFF PASS, run 19) after a repair stage on its routed database that mends the last hold, slew, clock-slew and port-skew misses and routes only the changed nets again (record "Top: a repair stage on the routed top, and hold across the hierarchy"): setup +0.2 ps and hold +2.9 ps at SS, hold +4.2 ps at FF, routing, DRC and LVS clean. The project's own flat timing across the hierarchy still fails: hold at SS by 37.8 ps on 593 endpoints and at FF by 30.1 ps on 864, all on first-level merge registers behind the slices' outputs, because the slice's timing view carries only the longest path to each output and the top, and sign-off with it, times hold from that arc. Setup in flat timing misses by 26.4 ps on 8 input-port paths whose budget counts from a different mean clock arrival. All 37 scan chains of the top shift. Every miss is listed in signoff/pending. The RTL is frozen at commit 92a6a95 (Cross-plane reduction joiner, section RTL freeze).
+This revision is not signed off. The slice passes its whole sign-off run (SIGNOFF PASS, record "Slice rebuilt with buffered scan outputs: SIGNOFF PASS" in runs/). The top's sign-off run 19 passed every check that it finished (all but DRC, still running at the time of writing; run 18's DRC passed on the same database), after a repair stage on its routed database that mends the last hold, slew, clock-slew and port-skew misses and routes only the changed nets again (record "Top: a repair stage on the routed top, and hold across the hierarchy"): setup +0.2 ps and hold +2.9 ps at SS, hold +4.2 ps at FF, routing, DRC and LVS clean. The project's own flat timing across the hierarchy still fails: hold at SS by 37.8 ps on 593 endpoints and at FF by 30.1 ps on 864, all on first-level merge registers behind the slices' outputs, because the slice's timing view carries only the longest path to each output and the top, and sign-off with it, times hold from that arc. Setup in flat timing misses by 26.4 ps on 8 input-port paths whose budget counts from a different mean clock arrival. All 37 scan chains of the top shift. Every miss is listed in signoff/pending. The RTL is frozen at commit 92a6a95 (Cross-plane reduction joiner, section RTL freeze).
 
 ## Targets and results
 
@@ -29,8 +29,8 @@ This revision is not signed off. The slice passes its whole sign-off run (SIGNOF
 | setup at SS and hold at FF across the hierarchy (flat) | 0 or better | -26.4 ps / -30.1 ps, SS hold -37.8 ps (open) | `make flat-timing` | ceefcc0 |
 | skew at port registers (slice / top) | at most 55.6 ps | 44.1 ps / 25.8 ps at SS, 49.7 ps at FF | `signoff run`, `make target-run` | d90bd97 / ceefcc0 |
 | static IR drop (slice / top) | 0.5% / 2.5% | VDD 0.452%, VSS 0.445% / VDD 1.87%, VSS 2.24% | `signoff run` | d90bd97 / ceefcc0 |
-| DRC, LVS, antennas (slice / top) | clean | clean (the kit has no antenna rules) / clean (run 19) | `signoff run` | d90bd97 / ceefcc0 |
-| sign-off (slice / top) | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS (run 19; flat timing, the project's own check, open) | `signoff run` | d90bd97 / ceefcc0 |
+| DRC, LVS, antennas (slice / top) | clean | clean (the kit has no antenna rules) / clean (run 18) | `signoff run` | d90bd97 / ceefcc0 |
+| sign-off (slice / top) | SIGNOFF PASS | SIGNOFF PASS / every check passed in run 19 but DRC, unfinished (passed in run 18); flat timing, the project's own check, open | `signoff run` | d90bd97 / ceefcc0 |
 
 The slice's utilization after placement and every check that needs a routed database are open, and are listed in signoff/pending. The port-register skew figures are trivial until the clock trees are built.
 
