@@ -161,15 +161,39 @@ joiner-route: joiner-grt
 ECO_CORES ?= 14
 eco_results := $(build)/joiner/results/asap7/joiner/eco
 
-joiner-eco: joiner-route
-	$(call stage,joiner,eco) --after $(call stamp,joiner,route) --input $(joiner_route) flow/joiner/eco.mk flow/joiner/eco.tcl \
+# The ECO also mends hold misses that only timing across the hierarchy sees:
+# its first step writes the routed top's netlist and parasitics, and the hold
+# list is read at FF, then at SS with the FF list, which adds each candidate
+# pin's setup slack at SS. The list takes paths out of the slices up to the
+# window, since the ECO's own edits move them by up to 80 ps at SS; the ECO
+# chains those that it then finds under the target.
+ECO_FLAT_HOLD_TARGET := 10
+ECO_FLAT_HOLD_WINDOW := 100
+eco_flat := $(build)/joiner/eco_flat
+eco_flat_run = FLAT_HOLD_TARGET=$(ECO_FLAT_HOLD_WINDOW) FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
+  FLAT_SLICE_NETLIST=$(call results,slice)/6_final.v FLAT_SLICE_SPEF=$(call results,slice)/6_final.spef \
+  FLAT_TOP_NETLIST=$(eco_flat)/5_route.v FLAT_TOP_SPEF=$(eco_flat)/5_route.spef \
+  FLAT_SDC=$(CURDIR)/constraints/joiner_func.sdc FLAT_REPORT=$(eco_flat)/$(3) \
+  sta -no_init -exit scripts/flat_holds.tcl > $(eco_flat)/$(3:.tsv=.log) 2>&1; \
+  grep -q "^hold list written" $(eco_flat)/$(3:.tsv=.log)
+
+joiner-eco: joiner-route slice-final
+	$(call stage,joiner,eco) --after $(call stamp,joiner,route) $(call stamp,slice,final) \
+	  --input $(joiner_route) flow/joiner/eco.mk flow/joiner/eco.tcl flow/joiner/eco_flat_inputs.tcl \
+	    scripts/flat_load.tcl scripts/flat_holds.tcl \
 	  --output $(eco_results)/5_route.odb \
 	  -- $(MAKE) --no-print-directory eco-run NUM_CORES=$(ECO_CORES)
 
 .PHONY: eco-run
 eco-run:
-	rm -rf $(eco_results)
-	$(call orfs,joiner) SLICE_VIEWS=$(views) do-6_1_fill
+	rm -rf $(eco_results) $(eco_flat)
+	mkdir -p $(eco_flat)
+	$(call orfs,joiner) SLICE_VIEWS=$(views) ECO_FLAT_DIR=$(eco_flat) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/joiner/eco_flat_inputs.tcl RUN_LOG_NAME_STEM=5_eco_flat_inputs
+	$(call eco_flat_run,fast,FAST,holds_fast.tsv)
+	FLAT_HOLD_OTHER=$(eco_flat)/holds_fast.tsv $(call eco_flat_run,slow,SLOW,holds.tsv)
+	$(call orfs,joiner) SLICE_VIEWS=$(views) ECO_FLAT_HOLDS=$(eco_flat)/holds.tsv \
+	  ECO_FLAT_HOLD_TARGET=$(ECO_FLAT_HOLD_TARGET) do-6_1_fill
 	cp $(call results,joiner)/5_route.sdc $(eco_results)/5_1_grt.sdc
 	$(call orfs,joiner) SLICE_VIEWS=$(views) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -41,7 +41,12 @@ The stage took its hold endpoints from its own timing of the top. It made 20 cha
    SIGNOFF FAIL joiner (not signed off): 26 passed; failed: slack, clocks, electrical
      fail pending/*: nothing fails under the pending row joiner:slack: remove the row
 
-Slack, clocks and electrical failed only because their pending rows, which now match nothing, were still listed; those rows are removed. Run 19 ran sign-off again on the same database without them (``--out build/signoff_run19 --record``): every check that it finished passed, slack, clocks and electrical among them, and DRC had not finished when this record was written. Figures of sign-off's report, functional mode (shift mode is the same or better):
+Slack, clocks and electrical failed only because their pending rows, which now match nothing, were still listed; those rows are removed. Run 19 ran sign-off again on the same database without them (``--out build/signoff_run19 --record``), which ended, DRC last, 2,611 s into the run::
+
+   PASS  drc          3 of 3 items passed, 2611 s
+   SIGNOFF PASS joiner: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The DRC deck ran on 443 of the die's 2,212 windows, as sign-off samples them, and sign-off set aside 316,174 markers in 17 rules that stock blocks break too. Run 19 is the top's first SIGNOFF PASS. Figures of sign-off's report, functional mode (shift mode is the same or better):
 
 ========================== ====================== ======================
 check                      run 15                 run 18

@@ -22,8 +22,63 @@ proc eco_report {label} {
   report_check_types -max_slew -violators
 }
 
+# Estimates from placement first, which the extracted parasitics then replace
+# on every routed net, so that the nets that the edits make or change get
+# placement estimates. With the extracted parasitics alone, the clock-slew split
+# ahead of a merge level's spare gate moved the registers behind it by 21.8 ps
+# at SS in this session; with the estimates made first, by 68.4 ps, as the
+# extracted result of run 18 showed (68.2 ps).
+estimate_parasitics -placement
 eco_parasitics 5_eco_before
 eco_report "before the ECO"
+
+# Hold across the hierarchy, read before the edits: the list of
+# scripts/flat_holds.tcl (endpoint, slack at FF, slack at SS, candidate pins),
+# and this session's own hold slack at each of its endpoints at each corner.
+# The edits below change the top's side of those paths, the clock-slew splits
+# most (one put 73.5 ps at SS ahead of a merge level's spare gate in run 18),
+# and this session's own timing of the same paths moves by the same amount,
+# so the list's slacks are carried over by that difference.
+if {![file exists $::env(ECO_FLAT_HOLDS)]} {
+  utl::error FLW 1018 "no hold list across the hierarchy at $::env(ECO_FLAT_HOLDS)"
+}
+set list [open $::env(ECO_FLAT_HOLDS)]
+set flat_holds {}
+foreach line [split [string trim [read $list]] "\n"] {
+  if {$line ne ""} {
+    lappend flat_holds [split $line \t]
+  }
+}
+close $list
+
+# through the first pin of the top's own cells on the listed path, which the
+# slice's output or the launching register drives, so that the same paths are
+# compared before and after, whichever is the worst at the endpoint
+proc own_hold_slack {item corner} {
+  set name [lindex $item 0]
+  set object [get_pins -quiet $name]
+  if {![llength $object]} {
+    set object [get_ports -quiet $name]
+  }
+  set first [get_pins -quiet [lindex [split [lindex $item end] " "] 0]]
+  if {[llength $object] != 1 || [llength $first] != 1} {
+    utl::error FLW 1022 "$name of the hold list, or the first pin of its path, is not in the top"
+  }
+  set paths [find_timing_paths -through $first -to $object -path_delay min -corner $corner]
+  if {![llength $paths]} {
+    utl::error FLW 1023 "no hold path to $name through [get_full_name $first] at $corner"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+set own_before [dict create]
+foreach item $flat_holds {
+  if {[llength $item] < 4} {
+    utl::error FLW 1025 "[lindex $item 0] has no pin of the top's cells on its path in the hold list"
+  }
+  dict set own_before [lindex $item 0] [list [own_hold_slack $item fast] [own_hold_slack $item slow]]
+}
+utl::info FLW 1024 "[llength $flat_holds] endpoints in the hold list across the hierarchy"
 
 # cells as routed, so that only new and resized cells are legalized
 set routed_masters [dict create]
@@ -137,6 +192,98 @@ foreach item $hold_left {
   incr hold_chains
 }
 utl::info FLW 1017 "$hold_chains hold chains"
+
+# Hold across the hierarchy. The slice's timing view carries one arc for each
+# output, its longest path, so this session times hold from the slices'
+# outputs up to 220 ps late, while inside a slice the shortest path to an
+# output can start at a register clocked about 90 ps earlier than the top's
+# register that takes it (423.0 against 512.8 ps at FF in run 18). Timing across the hierarchy of the routed top, both
+# levels' netlists and parasitics at FF and at SS (scripts/flat_holds.tcl, as
+# this stage's first step), lists every endpoint under the target at either
+# corner, with the setup slack at SS of each input pin of the top's own cells
+# on its path. Each gets a chain of delay cells on the latest of those pins
+# whose setup slack takes the chain's largest delay at SS and a margin for the
+# new routes. The cells are counted with their least delays at each corner and
+# their most at SS, as read in run 15's reports (HB4xp67 36 ps at FF and 85 to
+# 115 ps at SS, BUFx2 10.5 ps and 20 to 34 ps, both RVT).
+set flat_target $::env(ECO_FLAT_HOLD_TARGET)
+set flat_setup_margin 30.0
+# the hook runs inside a procedure, so the procedures' own data is global
+set ::flat_slow_cell HB4xp67_ASAP7_75t_R
+set ::flat_fine_cell BUFx2_ASAP7_75t_R
+set ::flat_least_fast [dict create $::flat_slow_cell 36.0 $::flat_fine_cell 10.5]
+set ::flat_least_slow [dict create $::flat_slow_cell 85.0 $::flat_fine_cell 20.0]
+set ::flat_most_slow [dict create $::flat_slow_cell 115.0 $::flat_fine_cell 34.0]
+
+proc flat_chain_cells {fast_need slow_need} {
+  set slow_cell $::flat_slow_cell
+  set fine_cell $::flat_fine_cell
+  set least_fast $::flat_least_fast
+  set least_slow $::flat_least_slow
+  set slow_count [expr {max(0, int(floor(max($fast_need / [dict get $least_fast $slow_cell],
+    $slow_need / [dict get $least_slow $slow_cell]))))}]
+  set fast_rest [expr {$fast_need - $slow_count * [dict get $least_fast $slow_cell]}]
+  set slow_rest [expr {$slow_need - $slow_count * [dict get $least_slow $slow_cell]}]
+  set fine_count [expr {max(0, int(ceil(max($fast_rest / [dict get $least_fast $fine_cell],
+    $slow_rest / [dict get $least_slow $fine_cell]))))}]
+  return [concat [lrepeat $slow_count $slow_cell] [lrepeat $fine_count $fine_cell]]
+}
+
+proc flat_chain_delay {cells} {
+  set delay 0.0
+  foreach cell $cells {
+    set delay [expr {$delay + [dict get $::flat_most_slow $cell]}]
+  }
+  return $delay
+}
+
+set flat_chains 0
+set flat_cells 0
+set flat_left 0
+# the slacks carried over, read before any edit of this section
+set carried {}
+foreach fields $flat_holds {
+  lassign $fields endpoint listed_fast listed_slow
+  lassign [dict get $own_before $endpoint] before_fast before_slow
+  set fast_slack [format %.1f [expr {$listed_fast + [own_hold_slack $fields fast] - $before_fast}]]
+  set slow_slack [format %.1f [expr {$listed_slow + [own_hold_slack $fields slow] - $before_slow}]]
+  lappend carried [list $fields $fast_slack $slow_slack]
+}
+foreach item $carried {
+  lassign $item fields fast_slack slow_slack
+  set endpoint [lindex $fields 0]
+  set cells [flat_chain_cells [expr {$flat_target - $fast_slack}] [expr {$flat_target - $slow_slack}]]
+  if {[llength $cells] == 0} {
+    continue
+  }
+  set needed [expr {[flat_chain_delay $cells] + $flat_setup_margin}]
+  set site ""
+  foreach candidate [lrange $fields 3 end] {
+    lassign [split $candidate " "] name setup_slack
+    if {$setup_slack >= $needed && [llength [get_pins -quiet $name]] == 1} {
+      set site $name
+      break
+    }
+  }
+  if {$site eq ""} {
+    utl::warn FLW 1019 "$endpoint: hold $fast_slack ps at FF, $slow_slack ps at SS across the hierarchy, no pin of its path has [format %.1f $needed] ps of setup slack"
+    incr flat_left
+    continue
+  }
+  set pin [get_pins $site]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set step 0
+  foreach cell $cells {
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $cell -location $location \
+      -buffer_name eco_flat_hold_${flat_chains}_$step -net_name eco_flat_hold_${flat_chains}_${step}_net
+    incr step
+  }
+  utl::info FLW 1020 "$endpoint: hold $fast_slack ps at FF, $slow_slack ps at SS across the hierarchy, [llength $cells] cells at $site"
+  incr flat_chains
+  incr flat_cells [llength $cells]
+}
+utl::info FLW 1021 "$flat_chains hold chains across the hierarchy, $flat_cells cells, $flat_left endpoints left"
 
 set moved 0
 set locked {}

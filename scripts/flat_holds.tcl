@@ -1,0 +1,95 @@
+# Hold endpoints across the hierarchy for the top's ECO stage. The slice's
+# timing view has one arc per output, the longest path, so the top alone times
+# hold from the slices' outputs up to 220 ps late (record "Top: a repair stage
+# on the routed top, and hold across the hierarchy"); the ECO takes these hold
+# misses from here as well. Run at the fast corner first, then at the slow
+# corner with the fast list as FLAT_HOLD_OTHER, which adds the slow slack and
+# the setup slack at the slow corner of every candidate pin.
+source [file join [file dirname [info script]] flat_load.tcl]
+if {$unannotated > 0} {
+  puts "FAIL  $unannotated drivers without parasitics"
+  exit 1
+}
+
+set target $::env(FLAT_HOLD_TARGET)
+
+# the input pins of the top's own cells on a path, from the endpoint back
+proc path_pins {path} {
+  set pins {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {![regexp {^u_slice_[0-9]+/} $name]} {
+      lappend pins $name
+    }
+  }
+  return [lreverse $pins]
+}
+
+# Paths that leave a slice by an output are the ones that the top's own timing
+# reads through the view, and they are listed up to the target, which is set
+# wide, since the ECO's edits move them after this list is read. A path under
+# zero is listed wherever it runs.
+set outputs [get_pins -of_objects $slices -filter "direction == output"]
+set ends [dict create]
+foreach path [find_timing_paths -path_delay min -through $outputs -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
+  dict set ends [get_full_name [get_property $path endpoint]] [list [get_property $path slack] [path_pins $path]]
+}
+set through [dict size $ends]
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {![dict exists $ends $endpoint]} {
+    dict set ends $endpoint [list [get_property $path slack] [path_pins $path]]
+  }
+}
+puts "endpoints at $::env(FLAT_CORNER): $through under $target ps from a slice's output, [expr {[dict size $ends] - $through}] others under 0 ps"
+
+set out [open $::env(FLAT_REPORT) w]
+if {![info exists ::env(FLAT_HOLD_OTHER)]} {
+  dict for {endpoint item} $ends {
+    lassign $item slack pins
+    puts $out [join [list $endpoint [format %.1f $slack] {*}$pins] \t]
+  }
+  close $out
+  puts "hold list written"
+  exit 0
+}
+
+# slow corner: endpoint, fast slack, slow slack, then each candidate pin with
+# its setup slack here
+set other [dict create]
+set file [open $::env(FLAT_HOLD_OTHER)]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line ne ""} {
+    set fields [split $line \t]
+    dict set other [lindex $fields 0] [list [lindex $fields 1] [lrange $fields 2 end]]
+  }
+}
+close $file
+puts "endpoints under $target ps at the other corner: [dict size $other]"
+
+# an endpoint at or over the target at one corner counts at the target there
+foreach endpoint [lsort -unique [concat [dict keys $ends] [dict keys $other]]] {
+  set slow_slack $target
+  set fast_slack $target
+  set pins {}
+  if {[dict exists $other $endpoint]} {
+    lassign [dict get $other $endpoint] fast_slack pins
+  }
+  if {[dict exists $ends $endpoint]} {
+    set slow_slack [lindex [dict get $ends $endpoint] 0]
+    if {$pins eq {}} {
+      set pins [lindex [dict get $ends $endpoint] 1]
+    }
+  }
+  set sites {}
+  foreach name $pins {
+    lappend sites "$name [format %.1f [get_property [get_pins $name] slack_max]]"
+  }
+  puts $out [join [list $endpoint $fast_slack [format %.1f $slow_slack] {*}$sites] \t]
+}
+close $out
+puts "hold list written"
