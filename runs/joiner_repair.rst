@@ -51,7 +51,7 @@ The DRC deck ran on 443 of the die's 2,212 windows, as sign-off samples them, an
 ========================== ====================== ======================
 check                      run 15                 run 18
 ========================== ====================== ======================
-setup at SS / TT / FF (ps) +0.1 / +163.3 / +253.1 +0.2 / +163.3 / +253.1
+setup at SS / TT / FF (ps) +0.1 / not kept        +0.2 / +66.2 / +97.1  
 hold at SS / TT / FF (ps)  -15.1 / -4.5 / -39.6   +2.9 / +15.6 / +4.2
 clock slew at TT           62.9 ps on 1 pin       58.8 ps (at most 60)
 port-register skew at FF   63.8 ps on 3           49.7 ps (at most 55.6)
@@ -60,6 +60,8 @@ routing, drc, lvs          pass                   pass
 static IR drop             2.24%                  2.24%
 cell area                  8,706.3 um2            8,708.2 um2
 ========================== ====================== ======================
+
+An earlier version of this table gave +163.3 and +253.1 ps of setup at TT and FF for both runs; run 18's report reads +66.2 and +97.1 ps, and run 15's report is no longer kept.
 
 The project's own checks on run 18's database pass: all 37 scan chains shift (``make scan-check-joiner scan_stage=6_final``), and the target run (``make target-run LEVEL=joiner target_stage=6_final``) reads channels of 12.0 um, 24.5% SLVT and port-register skew at SS of 25.8 ps for clk and 1.4 ps for aclk.
 
