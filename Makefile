@@ -169,8 +169,11 @@ eco_results := $(build)/joiner/results/asap7/joiner/eco
 # chains those that it then finds under the target.
 ECO_FLAT_HOLD_TARGET := 10
 ECO_FLAT_HOLD_WINDOW := 100
+# distinct hold paths read for each listed endpoint, whose common pins are its
+# chain sites
+ECO_FLAT_HOLD_PATHS := 50
 eco_flat := $(build)/joiner/eco_flat
-eco_flat_run = FLAT_HOLD_TARGET=$(ECO_FLAT_HOLD_WINDOW) FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
+eco_flat_run = FLAT_HOLD_TARGET=$(ECO_FLAT_HOLD_WINDOW) FLAT_HOLD_PATHS=$(ECO_FLAT_HOLD_PATHS) FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
   FLAT_SLICE_NETLIST=$(call results,slice)/6_final.v FLAT_SLICE_SPEF=$(call results,slice)/6_final.spef \
   FLAT_TOP_NETLIST=$(eco_flat)/5_route.v FLAT_TOP_SPEF=$(eco_flat)/5_route.spef \
   FLAT_SDC=$(CURDIR)/constraints/joiner_func.sdc FLAT_REPORT=$(eco_flat)/$(3) \

@@ -4,7 +4,11 @@
 # on the routed top, and hold across the hierarchy"); the ECO takes these hold
 # misses from here as well. Run at the fast corner first, then at the slow
 # corner with the fast list as FLAT_HOLD_OTHER, which adds the slow slack and
-# the setup slack at the slow corner of every candidate pin.
+# the setup slack at the slow corner of every chain site. A chain site is a pin
+# of the top's own cells that every path to the endpoint under the target
+# passes at both corners: in run 20 the sites came from the worst path alone,
+# and the chains of g_level1[3]'s spare registers went on a merge gate's other
+# input, which the slice's path does not pass.
 source [file join [file dirname [info script]] flat_load.tcl]
 if {$unannotated > 0} {
   puts "FAIL  $unannotated drivers without parasitics"
@@ -29,6 +33,53 @@ proc path_pins {path} {
   return [lreverse $pins]
 }
 
+# Chain sites: the pins that every hold path to the endpoint under the target
+# passes, at this corner, so that a chain delays them all. Up to
+# FLAT_HOLD_PATHS distinct paths are read for each endpoint; an endpoint with
+# more under the target is counted and named, since a path beyond them may
+# pass none of the sites. The latest pin comes first.
+set path_limit $::env(FLAT_HOLD_PATHS)
+set ::crowded {}
+proc common_pins {endpoint} {
+  global target path_limit
+  set object [get_pins -quiet $endpoint]
+  if {![llength $object]} {
+    set object [get_ports -quiet $endpoint]
+  }
+  set paths [find_timing_paths -path_delay min -to $object -slack_max $target -unique_paths_to_endpoint \
+    -group_path_count $path_limit -endpoint_path_count $path_limit]
+  if {[llength $paths] >= $path_limit} {
+    lappend ::crowded $endpoint
+  }
+  set common {}
+  set first 1
+  foreach path $paths {
+    set pins [path_pins $path]
+    if {$first} {
+      set common $pins
+      set first 0
+    } else {
+      set kept {}
+      foreach pin $common {
+        if {$pin in $pins} {
+          lappend kept $pin
+        }
+      }
+      set common $kept
+    }
+  }
+  return [list [llength $paths] $common]
+}
+
+proc report_sites {} {
+  global bare path_limit
+  puts "endpoints with no pin of the top's cells common to their paths: $bare"
+  puts "endpoints with $path_limit paths or more under the target, whose sites may miss a further path: [llength $::crowded]"
+  foreach endpoint [lrange $::crowded 0 19] {
+    puts "  $endpoint"
+  }
+}
+
 # Paths that leave a slice by an output are the ones that the top's own timing
 # reads through the view, and they are listed up to the target, which is set
 # wide, since the ECO's edits move them after this list is read. A path under
@@ -48,18 +99,25 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
 puts "endpoints at $::env(FLAT_CORNER): $through under $target ps from a slice's output, [expr {[dict size $ends] - $through}] others under 0 ps"
 
 set out [open $::env(FLAT_REPORT) w]
+set bare 0
 if {![info exists ::env(FLAT_HOLD_OTHER)]} {
   dict for {endpoint item} $ends {
-    lassign $item slack pins
-    puts $out [join [list $endpoint [format %.1f $slack] {*}$pins] \t]
+    lassign [common_pins $endpoint] count pins
+    if {![llength $pins]} {
+      incr bare
+    }
+    puts $out [join [list $endpoint [format %.1f [lindex $item 0]] {*}$pins] \t]
   }
   close $out
+  report_sites
   puts "hold list written"
   exit 0
 }
 
-# slow corner: endpoint, fast slack, slow slack, then each candidate pin with
-# its setup slack here
+# slow corner: endpoint, fast slack, slow slack, then each chain site with its
+# setup slack here; the sites are the pins common to the paths under the
+# target at both corners (an endpoint that has none at one corner takes the
+# other's)
 set other [dict create]
 set file [open $::env(FLAT_HOLD_OTHER)]
 foreach line [split [string trim [read $file]] "\n"] {
@@ -75,15 +133,26 @@ puts "endpoints under $target ps at the other corner: [dict size $other]"
 foreach endpoint [lsort -unique [concat [dict keys $ends] [dict keys $other]]] {
   set slow_slack $target
   set fast_slack $target
-  set pins {}
-  if {[dict exists $other $endpoint]} {
-    lassign [dict get $other $endpoint] fast_slack pins
-  }
   if {[dict exists $ends $endpoint]} {
     set slow_slack [lindex [dict get $ends $endpoint] 0]
-    if {$pins eq {}} {
-      set pins [lindex [dict get $ends $endpoint] 1]
+  }
+  lassign [common_pins $endpoint] count pins
+  if {[dict exists $other $endpoint]} {
+    lassign [dict get $other $endpoint] fast_slack fast_pins
+    if {$count == 0} {
+      set pins $fast_pins
+    } else {
+      set kept {}
+      foreach pin $fast_pins {
+        if {$pin in $pins} {
+          lappend kept $pin
+        }
+      }
+      set pins $kept
     }
+  }
+  if {![llength $pins]} {
+    incr bare
   }
   set sites {}
   foreach name $pins {
@@ -92,4 +161,5 @@ foreach endpoint [lsort -unique [concat [dict keys $ends] [dict keys $other]]] {
   puts $out [join [list $endpoint $fast_slack [format %.1f $slow_slack] {*}$sites] \t]
 }
 close $out
+report_sites
 puts "hold list written"

@@ -71,13 +71,23 @@ proc own_hold_slack {item corner} {
   return [get_property [lindex $paths 0] slack]
 }
 
+# an endpoint whose paths under the list's window share no pin of the top's
+# cells gets no chain, and is named if it is listed under the target
 set own_before [dict create]
+set flat_bare 0
+set sited {}
 foreach item $flat_holds {
   if {[llength $item] < 4} {
-    utl::error FLW 1025 "[lindex $item 0] has no pin of the top's cells on its path in the hold list"
+    if {min([lindex $item 1], [lindex $item 2]) < $::env(ECO_FLAT_HOLD_TARGET)} {
+      utl::warn FLW 1025 "[lindex $item 0]: hold [lindex $item 1] ps at FF, [lindex $item 2] ps at SS across the hierarchy, its paths share no pin of the top's cells"
+      incr flat_bare
+    }
+    continue
   }
+  lappend sited $item
   dict set own_before [lindex $item 0] [list [own_hold_slack $item fast] [own_hold_slack $item slow]]
 }
+set flat_holds $sited
 utl::info FLW 1024 "[llength $flat_holds] endpoints in the hold list across the hierarchy"
 
 # cells as routed, so that only new and resized cells are legalized
@@ -201,7 +211,8 @@ utl::info FLW 1017 "$hold_chains hold chains"
 # levels' netlists and parasitics at FF and at SS (scripts/flat_holds.tcl, as
 # this stage's first step), lists every endpoint under the target at either
 # corner, with the setup slack at SS of each input pin of the top's own cells
-# on its path. Each gets a chain of delay cells on the latest of those pins
+# that every one of its paths under the window passes at both corners (up to
+# 50 paths read for each). Each gets a chain of delay cells on the latest of those pins
 # whose setup slack takes the chain's largest delay at SS and a margin for the
 # new routes. The cells are counted with their least delays at each corner and
 # their most at SS, as read in run 15's reports (HB4xp67 36 ps at FF and 85 to
@@ -239,7 +250,7 @@ proc flat_chain_delay {cells} {
 
 set flat_chains 0
 set flat_cells 0
-set flat_left 0
+set flat_left $flat_bare
 # the slacks carried over, read before any edit of this section
 set carried {}
 foreach fields $flat_holds {

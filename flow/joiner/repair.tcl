@@ -110,7 +110,95 @@ if {[change_cell {g_level1[2].u_merge/_2201_} AND2x4_ASAP7_75t_SL AND2x6_ASAP7_7
 # 340 ps at SS at the inputs of two buffers, each at the end of a wire of
 # about 100 um from another buffer, against 320 ps; repair_design found them
 # and changed nothing. Each such two-pin net gets a repeater half way along
-# its wire; a miss on any other net stops the stage.
+# its routed wire; a miss on any other net stops the stage. Half way between
+# the pins is not enough: in run 20 the wire from wire10700 to wire10699 ran
+# 236 um round the bottom edge of slice 1, the point half way between its pins
+# lay inside the slice, the repeater was legalized beside the load, and its
+# input still read 327.6 ps at SS.
+
+# The point half way along the routed wire from one point to another, in um:
+# the wire's segments and vias are joined at their end points, the path from
+# the driver's end to the load's end is found, and the point at half its
+# length is taken. Empty if the wire does not join them.
+proc route_half_way {net from to} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set edges [dict create]
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    set start [$path cget -point]
+    set a [list [$start getX] [$start getY]]
+    while {[$itr getNextShape $shape]} {
+      set point [$shape cget -point]
+      set b [list [$point getX] [$point getY]]
+      if {$a ne $b} {
+        dict lappend edges $a $b
+        dict lappend edges $b $a
+      }
+      set a $b
+    }
+  }
+  # the wire's nodes nearest each pin
+  set ends {}
+  foreach target [list $from $to] {
+    set best {}
+    set best_distance 0
+    foreach node [dict keys $edges] {
+      set distance [expr {abs([lindex $node 0] - [lindex $target 0]) + abs([lindex $node 1] - [lindex $target 1])}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $node
+        set best_distance $distance
+      }
+    }
+    lappend ends $best
+  }
+  lassign $ends first last
+  if {$first eq {} || $first eq $last} {
+    return {}
+  }
+  # breadth first from the driver's end; the wire is a tree
+  set parent [dict create $first {}]
+  set queue [list $first]
+  while {[llength $queue]} {
+    set node [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach next [dict get $edges $node] {
+      if {![dict exists $parent $next]} {
+        dict set parent $next $node
+        lappend queue $next
+      }
+    }
+  }
+  if {![dict exists $parent $last]} {
+    return {}
+  }
+  set route [list $last]
+  while {[dict get $parent [lindex $route 0]] ne {}} {
+    set route [linsert $route 0 [dict get $parent [lindex $route 0]]]
+  }
+  set length 0
+  foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+    incr length [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  }
+  set left [expr {$length / 2.0}]
+  foreach a [lrange $route 0 end-1] b [lrange $route 1 end] {
+    set step [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    if {$step >= $left} {
+      set share [expr {$left / $step}]
+      set x [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}]
+      set y [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      return [list [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {double($length) / $dbu}]]
+    }
+    set left [expr {$left - $step}]
+  }
+  return {}
+}
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
@@ -127,7 +215,13 @@ foreach line [split $slew_report "\n"] {
   }
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
-  set location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]]
+  set half_way [route_half_way [sta::sta_to_db_net $net] [list $driver_x $driver_y] [list $load_x $load_y]]
+  if {$half_way eq {}} {
+    utl::error FLW 1067 "slew miss at $pin_name: its routed wire does not join its driver to its load"
+  }
+  lassign $half_way x y length
+  set location [list $x $y]
+  utl::info FLW 1068 "slew miss at $pin_name: routed wire of [format %.1f $length] um"
   insert_buffer -net $net -load_pins $pin -buffer_cell BUFx6f_ASAP7_75t_L -location $location \
     -buffer_name repair_slew_$repeaters -net_name repair_slew_${repeaters}_net
   utl::info FLW 1066 "slew miss at $pin_name: repeater repair_slew_$repeaters at $location"
