@@ -19,6 +19,34 @@ foreach {kind side} {setup max hold min} {
   puts [format "%s  %s %s worst slack %.1f ps" $verdict $::env(FLAT_CORNER) $kind $wns]
   incr failures [expr {$wns < 0}]
 }
+
+# The same slacks between registers alone: paths from input ports and to
+# output ports are counted from the reference pin that the SDC's mean clock
+# arrival picks, and flat, that mean takes in the slices' registers too, so
+# those budgets are not the ones that the top's own timing reads. Reported
+# beside the figures above, which decide.
+foreach {kind side} {setup max hold min} {
+  set count 0
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -from [all_registers -clock_pins] -slack_max 0 \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    if {[[get_property $path endpoint] is_top_level_port]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    incr count
+  }
+  puts $out "${kind}_register_violations $count"
+  if {$count} {
+    puts $out [format "%s_register_wns_ps %.1f" $kind $worst]
+  }
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts $out "reference_pin [lindex [split $key ,] 0] [lindex [split $key ,] 1]"
+}
 close $out
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 -fields {input_pins slew cap}
