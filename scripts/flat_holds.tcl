@@ -33,11 +33,18 @@ proc path_pins {path} {
   return [lreverse $pins]
 }
 
-# Chain sites: the pins that every hold path to the endpoint under the target
-# passes, at this corner, so that a chain delays them all. Up to
-# FLAT_HOLD_PATHS distinct paths are read for each endpoint; an endpoint with
-# more under the target is counted and named, since a path beyond them may
-# pass none of the sites. The latest pin comes first.
+# Chain sites: the pins that every hold path through a slice to the endpoint
+# under the target passes, at this corner, so that a chain delays them all; an
+# endpoint without such paths takes all its paths under the target. Paths that
+# start in the top are left to the top's own hold repair, which sees them: on
+# run 20's route, sites common to all paths left 2,000 of 2,333 endpoints only
+# their D pin, and 80 endpoints whose D pin had too little setup slack got no
+# chain. Up to FLAT_HOLD_PATHS distinct paths are read for each endpoint; an
+# endpoint with more under the target is counted and named, since a path
+# beyond them may pass none of the sites. The latest pin comes first. Each
+# listed endpoint also carries the first pin of the top's cells on each of
+# those paths (a branch), where the ECO chains each path on its own when no
+# common site has the setup slack for a chain.
 set path_limit $::env(FLAT_HOLD_PATHS)
 set ::crowded {}
 proc common_pins {endpoint} {
@@ -46,10 +53,22 @@ proc common_pins {endpoint} {
   if {![llength $object]} {
     set object [get_ports -quiet $endpoint]
   }
-  set paths [find_timing_paths -path_delay min -to $object -slack_max $target -unique_paths_to_endpoint \
+  set all [find_timing_paths -path_delay min -to $object -slack_max $target -unique_paths_to_endpoint \
     -group_path_count $path_limit -endpoint_path_count $path_limit]
-  if {[llength $paths] >= $path_limit} {
+  if {[llength $all] >= $path_limit} {
     lappend ::crowded $endpoint
+  }
+  set paths {}
+  foreach path $all {
+    foreach point [get_property $path points] {
+      if {[regexp {^u_slice_[0-9]+/} [get_full_name [get_property $point pin]]]} {
+        lappend paths $path
+        break
+      }
+    }
+  }
+  if {![llength $paths]} {
+    set paths $all
   }
   set common {}
   set first 1
@@ -68,7 +87,15 @@ proc common_pins {endpoint} {
       set common $kept
     }
   }
-  return [list [llength $paths] $common]
+  # where the paths part, the first pin of the top's cells on each
+  set branches {}
+  foreach path $paths {
+    set pins [path_pins $path]
+    if {[llength $pins] && [lindex $pins end] ni $branches} {
+      lappend branches [lindex $pins end]
+    }
+  }
+  return [list [llength $all] $common $branches]
 }
 
 proc report_sites {} {
@@ -102,11 +129,15 @@ set out [open $::env(FLAT_REPORT) w]
 set bare 0
 if {![info exists ::env(FLAT_HOLD_OTHER)]} {
   dict for {endpoint item} $ends {
-    lassign [common_pins $endpoint] count pins
+    lassign [common_pins $endpoint] count pins branches
     if {![llength $pins]} {
       incr bare
     }
-    puts $out [join [list $endpoint [format %.1f [lindex $item 0]] {*}$pins] \t]
+    set fields [list $endpoint [format %.1f [lindex $item 0]] {*}$pins]
+    foreach branch $branches {
+      lappend fields "branch $branch"
+    }
+    puts $out [join $fields \t]
   }
   close $out
   report_sites
@@ -123,7 +154,16 @@ set file [open $::env(FLAT_HOLD_OTHER)]
 foreach line [split [string trim [read $file]] "\n"] {
   if {$line ne ""} {
     set fields [split $line \t]
-    dict set other [lindex $fields 0] [list [lindex $fields 1] [lrange $fields 2 end]]
+    set pins {}
+    set branches {}
+    foreach field [lrange $fields 2 end] {
+      if {[string match "branch *" $field]} {
+        lappend branches [lindex $field 1]
+      } else {
+        lappend pins $field
+      }
+    }
+    dict set other [lindex $fields 0] [list [lindex $fields 1] $pins $branches]
   }
 }
 close $file
@@ -136,9 +176,14 @@ foreach endpoint [lsort -unique [concat [dict keys $ends] [dict keys $other]]] {
   if {[dict exists $ends $endpoint]} {
     set slow_slack [lindex [dict get $ends $endpoint] 0]
   }
-  lassign [common_pins $endpoint] count pins
+  lassign [common_pins $endpoint] count pins branches
   if {[dict exists $other $endpoint]} {
-    lassign [dict get $other $endpoint] fast_slack fast_pins
+    lassign [dict get $other $endpoint] fast_slack fast_pins fast_branches
+    foreach branch $fast_branches {
+      if {$branch ni $branches} {
+        lappend branches $branch
+      }
+    }
     if {$count == 0} {
       set pins $fast_pins
     } else {
@@ -157,6 +202,9 @@ foreach endpoint [lsort -unique [concat [dict keys $ends] [dict keys $other]]] {
   set sites {}
   foreach name $pins {
     lappend sites "$name [format %.1f [get_property [get_pins $name] slack_max]]"
+  }
+  foreach name $branches {
+    lappend sites "branch $name [format %.1f [get_property [get_pins $name] slack_max]]"
   }
   puts $out [join [list $endpoint $fast_slack [format %.1f $slow_slack] {*}$sites] \t]
 }

@@ -44,9 +44,21 @@ if {![file exists $::env(ECO_FLAT_HOLDS)]} {
 }
 set list [open $::env(ECO_FLAT_HOLDS)]
 set flat_holds {}
+# the first pin of the top's cells on each listed path, with its setup slack
+set flat_branches [dict create]
 foreach line [split [string trim [read $list]] "\n"] {
   if {$line ne ""} {
-    lappend flat_holds [split $line \t]
+    set item {}
+    set branches {}
+    foreach field [split $line \t] {
+      if {[string match "branch *" $field]} {
+        lappend branches [lrange [split $field " "] 1 2]
+      } else {
+        lappend item $field
+      }
+    }
+    lappend flat_holds $item
+    dict set flat_branches [lindex $item 0] $branches
   }
 }
 close $list
@@ -250,6 +262,7 @@ proc flat_chain_delay {cells} {
 
 set flat_chains 0
 set flat_cells 0
+set flat_chained [dict create]
 set flat_left $flat_bare
 # the slacks carried over, read before any edit of this section
 set carried {}
@@ -276,23 +289,51 @@ foreach item $carried {
       break
     }
   }
+  # no common site: a chain on each branch, if every branch takes one
+  set sites $site
   if {$site eq ""} {
+    set branches [dict get $flat_branches $endpoint]
+    foreach branch $branches {
+      lassign $branch name setup_slack
+      if {$setup_slack < $needed || [llength [get_pins -quiet $name]] != 1} {
+        set branches {}
+        break
+      }
+    }
+    set sites {}
+    foreach branch $branches {
+      lappend sites [lindex $branch 0]
+    }
+  }
+  if {![llength $sites]} {
     utl::warn FLW 1019 "$endpoint: hold $fast_slack ps at FF, $slow_slack ps at SS across the hierarchy, no pin of its path has [format %.1f $needed] ps of setup slack"
     incr flat_left
     continue
   }
-  set pin [get_pins $site]
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set step 0
-  foreach cell $cells {
-    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $cell -location $location \
-      -buffer_name eco_flat_hold_${flat_chains}_$step -net_name eco_flat_hold_${flat_chains}_${step}_net
-    incr step
+  # a pin that an earlier endpoint's chain already delays takes no second one
+  foreach chain_site $sites {
+    if {[dict exists $flat_chained $chain_site]} {
+      utl::info FLW 1027 "$endpoint: $chain_site already has a chain"
+      continue
+    }
+    dict set flat_chained $chain_site 1
+    set pin [get_pins $chain_site]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set step 0
+    foreach cell $cells {
+      insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $cell -location $location \
+        -buffer_name eco_flat_hold_${flat_chains}_$step -net_name eco_flat_hold_${flat_chains}_${step}_net
+      incr step
+    }
+    incr flat_chains
+    incr flat_cells [llength $cells]
   }
-  utl::info FLW 1020 "$endpoint: hold $fast_slack ps at FF, $slow_slack ps at SS across the hierarchy, [llength $cells] cells at $site"
-  incr flat_chains
-  incr flat_cells [llength $cells]
+  if {$site ne ""} {
+    utl::info FLW 1020 "$endpoint: hold $fast_slack ps at FF, $slow_slack ps at SS across the hierarchy, [llength $cells] cells at $site"
+  } else {
+    utl::info FLW 1026 "$endpoint: hold $fast_slack ps at FF, $slow_slack ps at SS across the hierarchy, [llength $cells] cells on each of [llength $sites] branches: [join $sites {, }]"
+  }
 }
 utl::info FLW 1021 "$flat_chains hold chains across the hierarchy, $flat_cells cells, $flat_left endpoints left"
 
