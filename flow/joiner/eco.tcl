@@ -63,24 +63,51 @@ foreach line [split [string trim [read $list]] "\n"] {
 }
 close $list
 
-# through the first pin of the top's own cells on the listed path, which the
-# slice's output or the launching register drives, so that the same paths are
-# compared before and after, whichever is the worst at the endpoint
-proc own_hold_slack {item corner} {
+# through each branch of the listed paths, the first pin of the top's own
+# cells that a slice's output drives, or, without branches, through the
+# earliest site, so that the same paths are compared before and after,
+# whichever is the worst at the endpoint. Through the D pin alone, run 21
+# compared the top's own worst path, which the ECO's own hold repair had
+# mended, and 146 endpoints at SS that the ECO's clock splits had moved by up
+# to 67 ps got no chain.
+proc own_hold_slacks {item branches corner} {
   set name [lindex $item 0]
   set object [get_pins -quiet $name]
   if {![llength $object]} {
     set object [get_ports -quiet $name]
   }
-  set first [get_pins -quiet [lindex [split [lindex $item end] " "] 0]]
-  if {[llength $object] != 1 || [llength $first] != 1} {
-    utl::error FLW 1022 "$name of the hold list, or the first pin of its path, is not in the top"
+  set throughs {}
+  foreach branch $branches {
+    lappend throughs [lindex $branch 0]
   }
-  set paths [find_timing_paths -through $first -to $object -path_delay min -corner $corner]
-  if {![llength $paths]} {
-    utl::error FLW 1023 "no hold path to $name through [get_full_name $first] at $corner"
+  if {![llength $throughs]} {
+    lappend throughs [lindex [split [lindex $item end] " "] 0]
   }
-  return [get_property [lindex $paths 0] slack]
+  set slacks {}
+  foreach through $throughs {
+    set first [get_pins -quiet $through]
+    if {[llength $object] != 1 || [llength $first] != 1} {
+      utl::error FLW 1022 "$name of the hold list, or $through on its paths, is not in the top"
+    }
+    set paths [find_timing_paths -through $first -to $object -path_delay min -corner $corner]
+    if {![llength $paths]} {
+      utl::error FLW 1023 "no hold path to $name through [get_full_name $first] at $corner"
+    }
+    lappend slacks [get_property [lindex $paths 0] slack]
+  }
+  return $slacks
+}
+
+# the listed slack moved by the least change through any of those pins
+proc carried_slack {listed before after} {
+  set change {}
+  foreach old $before new $after {
+    set step [expr {$new - $old}]
+    if {$change eq {} || $step < $change} {
+      set change $step
+    }
+  }
+  return [format %.1f [expr {$listed + $change}]]
 }
 
 # an endpoint whose paths under the list's window share no pin of the top's
@@ -97,7 +124,8 @@ foreach item $flat_holds {
     continue
   }
   lappend sited $item
-  dict set own_before [lindex $item 0] [list [own_hold_slack $item fast] [own_hold_slack $item slow]]
+  set branches [dict get $flat_branches [lindex $item 0]]
+  dict set own_before [lindex $item 0] [list [own_hold_slacks $item $branches fast] [own_hold_slacks $item $branches slow]]
 }
 set flat_holds $sited
 utl::info FLW 1024 "[llength $flat_holds] endpoints in the hold list across the hierarchy"
@@ -269,8 +297,9 @@ set carried {}
 foreach fields $flat_holds {
   lassign $fields endpoint listed_fast listed_slow
   lassign [dict get $own_before $endpoint] before_fast before_slow
-  set fast_slack [format %.1f [expr {$listed_fast + [own_hold_slack $fields fast] - $before_fast}]]
-  set slow_slack [format %.1f [expr {$listed_slow + [own_hold_slack $fields slow] - $before_slow}]]
+  set branches [dict get $flat_branches $endpoint]
+  set fast_slack [carried_slack $listed_fast $before_fast [own_hold_slacks $fields $branches fast]]
+  set slow_slack [carried_slack $listed_slow $before_slow [own_hold_slacks $fields $branches slow]]
   lappend carried [list $fields $fast_slack $slow_slack]
 }
 foreach item $carried {
