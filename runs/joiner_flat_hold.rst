@@ -96,3 +96,75 @@ Every hold miss that is left, at both corners, is a spare register of ``g_level1
 The chain sites must therefore be pins that every listed path of an endpoint passes, at both corners; that is the next change. Of the 13 setup misses at SS, the 10 worst were read: 8 start at input ports, whose budget counts from a mean clock arrival that takes in the slices' registers (record "Top: a repair stage on the routed top, and hold across the hierarchy"), one runs from slice 5's output buffer to the head clock gate of ``g_level1[2]`` (-10.9 ps, -17.0 ps in run 18) and one from the crossbar into slice 7 (-6.4 ps, new); the other 3 were not read.
 
 The project's own checks on run 20's database pass: all 37 scan chains shift (``make scan-check-joiner scan_stage=6_final``), and the target run (``make target-run LEVEL=joiner target_stage=6_final``) reads channels of 12.0 um, 23.6% SLVT and port-register skew at SS of 21.6 ps for clk and 1.5 ps for aclk.
+Run 21
+------
+
+Run 20 left two faults, both read above: the chains of ``g_level1[3]``'s spare registers went on a merge gate's input that the slice's path does not pass, and the repair stage's slew repeater landed beside its load. Changes:
+
+- Chain sites (``scripts/flat_holds.tcl``). For each listed endpoint, up to 50 distinct hold paths under the window are read at each corner, and of those that pass through a slice, only the pins of the top's cells that all of them pass, at both corners, are sites. Taking all paths instead (a first version, read on run 20's route stage only) left 2,000 of the 2,333 endpoints only their D pin, and 80 of them, all spares of ``g_level1[3]``, without the setup slack for a chain there: that merge takes slices 6 and 7, so both inputs of its first gate carry a slice's path. The list therefore also carries, for each endpoint, the first pin of the top's cells on each such path (a branch) with its setup slack at SS, and the ECO chains every branch where no common site takes the chain (for ``spare_data[64]``: D 94.1 ps, branches 429.4 and 398.3 ps). A pin that an earlier endpoint's chain already delays takes no second chain. Paths that start and end in the top are left to the top's own hold repair.
+- Slew repeater (``flow/joiner/repair.tcl``). The repeater goes half way along the routed wire, found by walking the net's wire from the driver's end to the load's, not half way between the pins. On run 20's database the wire from ``wire10700`` ran 235.7 um round the bottom edge of slice 1, the pins' midpoint lay inside the slice, and the repeater was legalized beside its load (204.6, 128.3 um); the new point is 154.2, 60.8 um.
+- Flat timing also reports its slacks between registers alone and the SDC's reference pins (``scripts/flat_timing.tcl``); the figures that decide are unchanged.
+
+Run 21 is the release run, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS="-j 12 --record"``, in a clean clone of this repository, whose slice and top had been built up to the top's detailed route from an empty build folder by the same target before (commit fec31d6; the route stage's inputs have not changed since). Its top route stage repeated run 20's exactly: the hold lists at FF and SS read the same 2,242, 91, 1,639 and 1 endpoints. Two faults of the running, not of the flow, are recorded here. A first start of the ECO stage at commit 5f56652 (the common-site version above) was stopped by hand; its make process under the stage kept running, and its detailed route ran in the same folders until 22:19, 11 minutes alongside the route of the second start at 313de67, whose outputs overwrote it (the route log holds the lines of both). A hard link made to keep the route log's name then stopped the stage on its last ``mv``, after its detailed route had finished with 0 violations; the flow's fill and copy steps were run by hand, the stage was marked done (``STAGE_MARK=1``), and ``make signoff`` was started again from there.
+
+- ECO: 2,333 endpoints listed; its own hold repair inserted 70 hold buffers; 681 chains across the hierarchy, 1,852 cells: 527 endpoints at a common site, 80 (all spares of ``g_level1[3]``) with a chain on each of their two branches, 6 branch pins that already had a chain, no endpoint left; 3,055 new or resized cells, at most 6.6 um of displacement. Detailed route 1 h 10 min at 14 threads, 25,978 violations after its first iteration, 0 at its end, 27.5 GB at its peak.
+- Threshold swaps: 20 cells faster for setup, 50 slower for hold, SLVT share 23.86%; one setup path was left with no cell to swap.
+- Repair: one slew miss (``wire10699/A``, 347.9 ps at SS), whose routed wire of 225.3 um got its repeater at 147.6, 59.8 um, below slice 1; the same named changes as in run 20; no hold chain; 3 new or resized cells, 8 nets routed again, detailed route 24 min 41 s, 0 violations. The stage's own timing before its changes read setup -6.0 ps at SS.
+
+The pending rows were set from ``signoff run signoff/joiner.toml --only electrical,slack -j 6`` on run 21's database while the slice's sign-off ran, before the top's whole run started: electrical passed, so its row was removed, and setup missed at SS::
+
+   FAIL  slack        29 of 30 items passed, 227 s
+           fail setup/func/SS: -0.007877 ns (at least 0), u_slice_5/out_valid to g_level1[2].u_merge/u_buffer.u_head_gate.u_icg/ENA; 5 of 17890 endpoints miss, by 0.02036 ns in all
+
+The worst path runs from slice 5's ``out_valid`` through three BUFx5 repeaters to the enable of ``g_level1[2]``'s head clock gate, whose clock comes through the ECO's clock-slew split buffer (a BUFx4 with 128 ps of slew at the gate's clock pin, so the gate's setup time is 96.1 ps); the other four start at input ports (``plane_valid[0]``, ``[1]``, ``[3]`` and ``scan_in[25]``) and miss by 1.0 to 5.6 ps. This is listed as ``joiner:slack``. In run 20 the same path read +11.3 ps in an own session with sign-off's inputs at SS.
+
+The release target's sign-off runs ended::
+
+   SIGNOFF PASS slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   OPEN  slack        29 of 30 items passed, 356 s
+   PASS  drc          3 of 3 items passed, 2304 s
+   SIGNOFF OPEN joiner (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every check of the top but slack passed, electrical too. Figures of sign-off's report, functional mode:
+
+========================== ====================== ====================== ======================
+check                      run 18                 run 20                 run 21
+========================== ====================== ====================== ======================
+setup at SS / TT / FF (ps) +0.2 / +66.2 / +97.1   +0.2 / +65.5 / +96.5   -7.9 / +66.9 / +97.6
+hold at SS / TT / FF (ps)  +2.9 / +15.6 / +4.2    +16.1 / +13.8 / +5.3   +4.8 / +15.0 / +5.8
+clock slew at TT           58.8 ps (at most 60)   55.6 ps                59.9 ps
+port-register skew at FF   49.7 ps (at most 55.6) 43.4 ps                43.8 ps
+slew at SS / FF            none over              1 pin / none over      none over
+routing, drc, lvs          pass                   pass                   pass
+static IR drop             2.24%                  2.25%                  2.25%
+cell area                  8,708.2 um2            8,926.9 um2            8,864.0 um2
+placed cells               69,056                 71,947                 71,089
+power                      483.7 mW               484.0 mW               483.9 mW
+========================== ====================== ====================== ======================
+
+The clock slew at TT, 59.9 ps against 60, has 0.1 ps left.
+
+Flat timing (``make flat-run`` for each corner on run 21's final netlists and parasitics, in the release clone, ahead of the release target's own flat-timing step):
+
+====================== ========================= ========================= =========================
+corner, check          run 18                    run 20                    run 21
+====================== ========================= ========================= =========================
+SS setup               -26.4 ps on 8             -45.5 ps on 13            -54.8 ps on 23
+SS setup, registers    not read                  -10.9 ps on 3             -30.0 ps on 9
+SS hold                -37.8 ps on 593           -21.3 ps on 10            -26.7 ps on 146
+FF setup               +97.1 ps                  +96.5 ps                  +97.6 ps
+FF hold                -30.1 ps on 864           -18.3 ps on 29            -27.5 ps on 293
+====================== ========================= ========================= =========================
+
+Flat hold is worse than in run 20. The spares of ``g_level1[3]`` are no longer among the misses read; the new misses are first-merge output registers of ``g_level1[2]`` and ``g_level1[3]`` behind slices 4 and 6. ``g_level1[2].u_merge/u_buffer.out_data[162]`` was listed at -1.4 ps at FF and +40.5 ps at SS, got no chain (no line for it in the ECO's log), and reads -26.7 ps at SS after it, with its capture clock at 831.9 ps::
+
+     778.1 v u_slice_4/output1193/Y (BUFx2_ASAP7_75t_L)
+     778.4 v g_level1[2].u_merge/_3003_/B (OA21x2_ASAP7_75t_L)
+     820.7 v g_level1[2].u_merge/u_buffer.out_data[162]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     -26.7   slack (VIOLATED)
+
+Its only common site was its D pin, and the ECO carried the listed slack over through the earliest site, so through the D pin it read the top's own worst hold path to that register rather than the slice's path. The likely cause, not yet confirmed from the ECO session's own slacks, is that this other path had been mended by the ECO's own hold repair while the clock splits moved the capture of the slice's path. The ECO now carries each listed slack over by the least change through any branch (commit after run 21, not yet run).
+
+Flat setup between registers (-30.0 ps) is the same path as the top's worst. On run 20's database at SS, the path reached the output of the first repeater after the slice (``g_level1[2].u_merge/place9406``) 22.4 ps later flat than in the top's own timing (1,071.4 against 1,049.0 ps): 8.4 ps at the slice's output (1,002.5 ps at slice 5's output buffer flat, 994.1 ps at the view's pin) and 13.9 ps more in the repeater, whose input slew is slower flat. The view's arcs thus read this output early for setup by about 20 ps; the cause inside the view was not read.
+
+The release target then ran the project's own checks on run 21's databases and ended with an error, on two items only: the top's sign-off (OPEN) and ``flat-timing`` (the misses above). All 37 scan chains of the top shift (``scan shift: 37 passed, 0 failed``), the four-state check and every bad case (scan cut, four-state, targets, flat timing without a slice's parasitics, floorplan) behave as they must, and the target run reads an SLVT share of 23.8% (16,953 of 71,089 cells), channels of 12.0 um and port-register skew at SS of 20.6 ps for clk and 1.5 ps for aclk.
