@@ -15,6 +15,12 @@ export ECO_CLOCK_SLEW = 60
 export ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # the delay cell of the hold chains
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+# setup slack in ps that the hold repair leaves on every path it delays
+export ECO_HOLD_SETUP_MARGIN = 20
+# setup paths under this slack in ps whose load sits behind buffers in series
+# of one tree get a buffer of their own on the tree's first buffer
+export ECO_TREE_SLACK = 20
+export ECO_TREE_BUFFER = BUFx4_ASAP7_75t_L
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_BOTTOM_LAYER = $(MIN_ROUTING_LAYER)
 export ECO_TOP_LAYER = $(MAX_ROUTING_LAYER)
@@ -22,7 +28,8 @@ export ECO_TOP_LAYER = $(MAX_ROUTING_LAYER)
 # threshold swaps after the ECO's route (vt_swap.tcl): setup paths under this
 # margin in ps get faster cells, hold paths under the hold margin slower ones,
 # and the SLVT share stays under its limit in percent, two points below the
-# specification's 32%
-export VT_SETUP_MARGIN = 5
+# specification's 32%. Sign-off of run 21 read four port paths 1.0 to 5.6 ps
+# short that the repair stage after this one had timed at 0 ps or more.
+export VT_SETUP_MARGIN = 15
 export VT_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export VT_SLVT_LIMIT = 30

@@ -200,10 +200,102 @@ foreach net_name [dict keys $late_sinks] {
   incr split
 }
 
+# Setup paths that take a signal after two or more buffers in series of one
+# buffer tree: the load on the path moves to a buffer of its own on the tree's
+# first buffer. In run 21 the head clock gate of merge level 1 (slice 5's side)
+# took out_valid after four buffers, of which three in series drove 53 to 65
+# loads each (362 ps at SS), and missed setup by 7.9 ps at sign-off.
+set tree_slack $::env(ECO_TREE_SLACK)
+set tree_paths [find_timing_paths -path_delay max -slack_max $tree_slack -group_path_count 50 -endpoint_path_count 1]
+
+proc tree_buffer {pin} {
+  if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+    return 0
+  }
+  set name [get_full_name $cell]
+  return [expr {[regexp {^BUFx} [get_property $cell ref_name]] && ![string match *hold* $name]
+    && ![string match *clock* $name]}]
+}
+
+proc pin_location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+set tree_moves [dict create]
+foreach path $tree_paths {
+  set run 0
+  set root {}
+  set root_arrival 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set buffer [tree_buffer $pin]
+    if {[get_property $pin direction] eq "output"} {
+      if {$buffer} {
+        if {$run == 0} {
+          set root $pin
+          set root_arrival [get_property $point arrival]
+        }
+        incr run
+      } else {
+        set run 0
+      }
+      continue
+    }
+    if {$buffer} {
+      continue
+    }
+    if {$run >= 2} {
+      dict set tree_moves [get_full_name $pin] [list $root [expr {[get_property $point arrival] - $root_arrival}] \
+        [get_property $path slack]]
+    }
+    set run 0
+  }
+}
+
+# Each move is counted at 2 ps a um of new wire from the tree's first buffer,
+# and is made only where the buffers that it passes by take 50 ps more. A
+# repeated route takes about 1.2 ps a um at SS (scan_in[25] to slice 6 in
+# run 21: 722 ps over 600 um), so a long route stays on its repeaters.
+set tree_count 0
+dict for {load_name item} $tree_moves {
+  lassign $item root gain slack
+  set load [get_pins $load_name]
+  lassign [pin_location $root] root_x root_y
+  lassign [pin_location $load] load_x load_y
+  set distance [expr {abs($load_x - $root_x) + abs($load_y - $root_y)}]
+  if {$gain < 2.0 * $distance + 50.0} {
+    utl::info FLW 1028 "$load_name: setup [format %.1f $slack] ps, [format %.1f $gain] ps after [get_full_name $root] at [format %.1f $distance] um, left on its tree"
+    continue
+  }
+  set root_net [get_nets -of_objects $root]
+  set load_net [get_nets -of_objects $load]
+  set name eco_tree_$tree_count
+  make_instance $name [lindex [get_lib_cells */$::env(ECO_TREE_BUFFER)] 0]
+  set tree_net [make_net ${name}_net]
+  disconnect_pin $load_net $load
+  connect_pin $tree_net $load
+  connect_pin $root_net [get_pins $name/A]
+  connect_pin $tree_net [get_pins $name/Y]
+  set inst [[ord::get_db_block] findInst $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {int($root_x * $dbu)}] [expr {int($root_y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  utl::info FLW 1029 "$load_name: setup [format %.1f $slack] ps, [format %.1f $gain] ps after [get_full_name $root], moved to $name at [format %.1f $distance] um"
+  incr tree_count
+}
+utl::info FLW 1039 "$tree_count loads moved to the first buffer of their tree"
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin 5 -skip_pin_swap -max_buffer_percent 1 -verbose
-# held to 1% of the instances, as after global route; what is left stays listed
-if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
+# Held to 1% of the instances, as after global route; what is left stays
+# listed. The setup margin is for the new nets, which are timed here on
+# placement estimates: in run 21 this repair put delay cells on three
+# plane_valid paths, which then missed setup by 1.0 to 5.6 ps at sign-off
+# with 42 ps or more of hold slack at FF.
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
+  -max_buffer_percent 1 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }

@@ -15,9 +15,18 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_vt_swap.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_vt_swap.spef
+
+# A swap, by odb's swapMaster as by the resizer's replace_cell, leaves the nets
+# at the cell without their extracted parasitics in this session, so they are
+# read again after every round. Without that, run 21 timed its second setup
+# round and every hold round on nets with no wire (-1457 ps reported after the
+# swaps, against -6.0 ps read by the repair stage on the same database).
+proc routed_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_vt_swap.spef
+  }
 }
+routed_parasitics
 
 set setup_margin $::env(VT_SETUP_MARGIN)
 set hold_margin $::env(VT_HOLD_MARGIN)
@@ -69,9 +78,6 @@ proc swappable {inst_name} {
   return 1
 }
 
-# A swap, by odb's swapMaster as by the resizer's replace_cell, leaves the nets
-# at the cell without their extracted parasitics in this session, so the timing
-# read after the first round is not the routed top's (run 14).
 proc swap_cell {inst_name master_name} {
   global block
   set master [[ord::get_db] findMaster $master_name]
@@ -154,6 +160,7 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     swap_cell $inst_name $target
   }
+  routed_parasitics
   utl::info FLW 1033 "round $round: [llength $paths] setup paths under the margin, [dict size $candidates] cells swapped faster"
 }
 
@@ -174,6 +181,7 @@ dict for {inst_name master} $swapped {
     incr reverted
   }
 }
+routed_parasitics
 utl::info FLW 1034 "[dict size $swapped] cells swapped faster for setup, $reverted of them back for hold"
 
 # Hold: data cells of each path under the hold margin go one flavour slower,
@@ -201,6 +209,7 @@ for {set round 1} {$round <= 4} {incr round} {
     swap_cell $inst_name $target
     incr changed
   }
+  routed_parasitics
   incr slowed $changed
   utl::info FLW 1035 "round $round: [llength $paths] hold paths under the margin, $changed cells swapped slower"
   if {$changed == 0} {
