@@ -40,6 +40,13 @@ def main():
     if missing:
         sys.exit(f"stage {args.stamp}: missing input {' '.join(missing)}")
 
+    # make -n runs a recipe line that calls make, so this script too: it must
+    # then neither run the stage nor write its stamp
+    flags = os.environ.get("MAKEFLAGS", "").split()
+    if flags and not flags[0].startswith("-") and "n" in flags[0]:
+        print(f"{args.stamp}: dry run, {' '.join(command)}")
+        return
+
     wanted = digest(args.input, args.after, command)
     if os.path.isfile(args.stamp) and all(os.path.exists(path) for path in args.output):
         with open(args.stamp) as handle:
