@@ -144,69 +144,16 @@ set_routing_layers -signal $layers -clock M5-$::env(ECO_TOP_LAYER)
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-# Leaves whose far registers miss the clock slew limit get a buffer for their
-# far end, ahead of the timing repair that absorbs its delay. The limit holds at
-# the typical corner and is read here at SS, where slews are longer.
-set clock_slew_limit $::env(ECO_CLOCK_SLEW)
-set late_sinks [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] > $clock_slew_limit} {
-    dict set late_sinks [get_full_name [get_nets -of_objects $pin]] 1
-  }
-}
-set split 0
-set dbu [$block getDbUnitsPerMicron]
-foreach net_name [dict keys $late_sinks] {
-  set net [get_nets $net_name]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    utl::warn FLW 1014 "$net_name has no single driving pin and is left as it is"
-    continue
-  }
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
-  set sinks {}
-  set nearest_late inf
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    lappend sinks [list $pin $x $y $distance]
-    if {[get_property $pin slew_max] > $clock_slew_limit && $distance < $nearest_late} {
-      set nearest_late $distance
-    }
-  }
-
-  # The sinks as far from the driver as the nearest late one, less a fifth, go
-  # to a buffer half way out, which halves the wire that each part drives.
-  set loads {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach sink $sinks {
-    lassign $sink pin x y distance
-    if {$distance >= 0.8 * $nearest_late} {
-      lappend loads $pin
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-  }
-  set count [llength $loads]
-  set location [list [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}] [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]]
-
-  # the tree's nets are dont_touch from the tree stage on
-  unset_dont_touch $net
-  insert_buffer -net $net -load_pins $loads -buffer_cell $::env(ECO_CLOCK_BUFFER) -location $location \
-    -buffer_name eco_clock_split_$split -net_name eco_clock_split_${split}_net
-  set_dont_touch [list $net [get_nets eco_clock_split_${split}_net]]
-  utl::info FLW 1012 "$count sinks of $net_name moved to eco_clock_split_$split at $location"
-  incr split
-}
-
 # Setup paths that take a signal after two or more buffers in series of one
 # buffer tree: the load on the path moves to a buffer of its own on the tree's
 # first buffer. In run 21 the head clock gate of merge level 1 (slice 5's side)
 # took out_valid after four buffers, of which three in series drove 53 to 65
-# loads each (362 ps at SS), and missed setup by 7.9 ps at sign-off.
+# loads each (362 ps at SS), and missed setup by 7.9 ps at sign-off. The
+# paths are read before the clock-slew splits, whose new nets are timed on
+# placement estimates: after them, the same gate's path read over 20 ps, since
+# its clock slew and so its setup time came out short.
 set tree_slack $::env(ECO_TREE_SLACK)
-set tree_paths [find_timing_paths -path_delay max -slack_max $tree_slack -group_path_count 50 -endpoint_path_count 1]
+set tree_paths [find_timing_paths -path_delay max -slack_max $tree_slack -group_path_count 100 -endpoint_path_count 1]
 
 proc tree_buffer {pin} {
   if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
@@ -286,6 +233,62 @@ dict for {load_name item} $tree_moves {
   incr tree_count
 }
 utl::info FLW 1039 "$tree_count loads moved to the first buffer of their tree"
+
+# Leaves whose far registers miss the clock slew limit get a buffer for their
+# far end, ahead of the timing repair that absorbs its delay. The limit holds at
+# the typical corner and is read here at SS, where slews are longer.
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+set late_sinks [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $clock_slew_limit} {
+    dict set late_sinks [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set split 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net_name [dict keys $late_sinks] {
+  set net [get_nets $net_name]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    utl::warn FLW 1014 "$net_name has no single driving pin and is left as it is"
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set sinks {}
+  set nearest_late inf
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    lappend sinks [list $pin $x $y $distance]
+    if {[get_property $pin slew_max] > $clock_slew_limit && $distance < $nearest_late} {
+      set nearest_late $distance
+    }
+  }
+
+  # The sinks as far from the driver as the nearest late one, less a fifth, go
+  # to a buffer half way out, which halves the wire that each part drives.
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign $sink pin x y distance
+    if {$distance >= 0.8 * $nearest_late} {
+      lappend loads $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set count [llength $loads]
+  set location [list [expr {($driver_x + $sum_x / $count) / 2.0 / $dbu}] [expr {($driver_y + $sum_y / $count) / 2.0 / $dbu}]]
+
+  # the tree's nets are dont_touch from the tree stage on
+  unset_dont_touch $net
+  insert_buffer -net $net -load_pins $loads -buffer_cell $::env(ECO_CLOCK_BUFFER) -location $location \
+    -buffer_name eco_clock_split_$split -net_name eco_clock_split_${split}_net
+  set_dont_touch [list $net [get_nets eco_clock_split_${split}_net]]
+  utl::info FLW 1012 "$count sinks of $net_name moved to eco_clock_split_$split at $location"
+  incr split
+}
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin 5 -skip_pin_swap -max_buffer_percent 1 -verbose
