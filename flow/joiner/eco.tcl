@@ -201,39 +201,6 @@ foreach path $tree_paths {
   }
 }
 
-# Each move is counted at 2 ps a um of new wire from the tree's first buffer,
-# and is made only where the buffers that it passes by take 50 ps more. A
-# repeated route takes about 1.2 ps a um at SS (scan_in[25] to slice 6 in
-# run 21: 722 ps over 600 um), so a long route stays on its repeaters.
-set tree_count 0
-dict for {load_name item} $tree_moves {
-  lassign $item root gain slack
-  set load [get_pins $load_name]
-  lassign [pin_location $root] root_x root_y
-  lassign [pin_location $load] load_x load_y
-  set distance [expr {abs($load_x - $root_x) + abs($load_y - $root_y)}]
-  if {$gain < 2.0 * $distance + 50.0} {
-    utl::info FLW 1028 "$load_name: setup [format %.1f $slack] ps, [format %.1f $gain] ps after [get_full_name $root] at [format %.1f $distance] um, left on its tree"
-    continue
-  }
-  set root_net [get_nets -of_objects $root]
-  set load_net [get_nets -of_objects $load]
-  set name eco_tree_$tree_count
-  make_instance $name [lindex [get_lib_cells */$::env(ECO_TREE_BUFFER)] 0]
-  set tree_net [make_net ${name}_net]
-  disconnect_pin $load_net $load
-  connect_pin $tree_net $load
-  connect_pin $root_net [get_pins $name/A]
-  connect_pin $tree_net [get_pins $name/Y]
-  set inst [[ord::get_db_block] findInst $name]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  $inst setLocation [expr {int($root_x * $dbu)}] [expr {int($root_y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  utl::info FLW 1029 "$load_name: setup [format %.1f $slack] ps, [format %.1f $gain] ps after [get_full_name $root], moved to $name at [format %.1f $distance] um"
-  incr tree_count
-}
-utl::info FLW 1039 "$tree_count loads moved to the first buffer of their tree"
-
 # Leaves whose far registers miss the clock slew limit get a buffer for their
 # far end, ahead of the timing repair that absorbs its delay. The limit holds at
 # the typical corner and is read here at SS, where slews are longer.
@@ -289,6 +256,41 @@ foreach net_name [dict keys $late_sinks] {
   utl::info FLW 1012 "$count sinks of $net_name moved to eco_clock_split_$split at $location"
   incr split
 }
+
+# Each move is counted at 2 ps a um of new wire from the tree's first buffer,
+# and is made only where the buffers that it passes by take 50 ps more. A
+# repeated route takes about 1.2 ps a um at SS (scan_in[25] to slice 6 in
+# run 21: 722 ps over 600 um), so a long route stays on its repeaters. The
+# moves are made after the clock-slew splits: insert_buffer after these edits
+# stopped on EST-0104 (inconsistent parasitics state).
+set tree_count 0
+dict for {load_name item} $tree_moves {
+  lassign $item root gain slack
+  set load [get_pins $load_name]
+  lassign [pin_location $root] root_x root_y
+  lassign [pin_location $load] load_x load_y
+  set distance [expr {abs($load_x - $root_x) + abs($load_y - $root_y)}]
+  if {$gain < 2.0 * $distance + 50.0} {
+    utl::info FLW 1028 "$load_name: setup [format %.1f $slack] ps, [format %.1f $gain] ps after [get_full_name $root] at [format %.1f $distance] um, left on its tree"
+    continue
+  }
+  set root_net [get_nets -of_objects $root]
+  set load_net [get_nets -of_objects $load]
+  set name eco_tree_$tree_count
+  make_instance $name [lindex [get_lib_cells */$::env(ECO_TREE_BUFFER)] 0]
+  set tree_net [make_net ${name}_net]
+  disconnect_pin $load_net $load
+  connect_pin $tree_net $load
+  connect_pin $root_net [get_pins $name/A]
+  connect_pin $tree_net [get_pins $name/Y]
+  set inst [[ord::get_db_block] findInst $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {int($root_x * $dbu)}] [expr {int($root_y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  utl::info FLW 1029 "$load_name: setup [format %.1f $slack] ps, [format %.1f $gain] ps after [get_full_name $root], moved to $name at [format %.1f $distance] um"
+  incr tree_count
+}
+utl::info FLW 1039 "$tree_count loads moved to the first buffer of their tree"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin 5 -skip_pin_swap -max_buffer_percent 1 -verbose
