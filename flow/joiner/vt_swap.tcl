@@ -62,12 +62,24 @@ proc flavoured {master step} {
   return $name
 }
 
+# By the timer's name, which keeps the brackets of generate blocks unescaped:
+# odb's findInst with that name finds no cell in a generate block, so in run 21
+# and run 22's first start no cell of the merge tree or the plane ports was
+# ever swapped ("no cell left to swap" on a path of R cells).
+proc db_inst {inst_name} {
+  set cell [get_cells -quiet $inst_name]
+  if {[llength $cell] != 1} {
+    return NULL
+  }
+  return [sta::sta_to_db_inst $cell]
+}
+
 proc swappable {inst_name} {
-  global clock_insts block
+  global clock_insts
   if {[dict exists $clock_insts $inst_name]} {
     return 0
   }
-  set inst [$block findInst $inst_name]
+  set inst [db_inst $inst_name]
   if {$inst eq "NULL" || [$inst isDoNotTouch]} {
     return 0
   }
@@ -79,12 +91,12 @@ proc swappable {inst_name} {
 }
 
 proc swap_cell {inst_name master_name} {
-  global block
   set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    utl::error FLW 1037 "no master $master_name for $inst_name"
+  set inst [db_inst $inst_name]
+  if {$master eq "NULL" || $inst eq "NULL"} {
+    utl::error FLW 1037 "no master $master_name or no cell $inst_name"
   }
-  [$block findInst $inst_name] swapMaster $master
+  $inst swapMaster $master
 }
 
 proc slvt_share {} {
