@@ -152,9 +152,29 @@ utl::info FLW 1031 "SLVT share [format %.2f $share]%"
 # Setup: every data cell of each path under the margin goes one flavour faster,
 # a round at a time, while the SLVT share stays under its limit. Paths are read
 # whole before a swap, since a swap invalidates them.
+#
+# Paths from input ports get 20 ps more. With both corners loaded, this
+# session counts the input delays from an earlier clock arrival than a session
+# of one corner, as sign-off's is (739.9 ps at SS on run 22's database, against
+# 755.0 ps in run 21's sign-off), and it read plane_valid[0]'s path in run 22
+# at +15.7 ps where a session of SS alone read -0.9 ps.
+set port_margin [expr {$setup_margin + 20.0}]
 set swapped [dict create]
 for {set round 1} {$round <= 6} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 300 -endpoint_path_count 1]
+  set ends [dict create]
+  foreach path $paths {
+    dict set ends [get_full_name [get_property $path endpoint]] 1
+  }
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max $port_margin \
+      -group_path_count 300 -endpoint_path_count 1] {
+    if {![dict exists $ends [get_full_name [get_property $path endpoint]]]} {
+      lappend paths $path
+    }
+  }
+  foreach path $paths {
+    utl::info FLW 1042 "round $round: [get_full_name [get_property $path endpoint]] setup [format %.1f [get_property $path slack]] ps"
+  }
   if {[llength $paths] == 0} {
     break
   }
