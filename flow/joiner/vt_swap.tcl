@@ -161,26 +161,28 @@ utl::info FLW 1031 "SLVT share [format %.2f $share]%"
 set port_margin [expr {$setup_margin + 20.0}]
 set swapped [dict create]
 for {set round 1} {$round <= 6} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 300 -endpoint_path_count 1]
-  set ends [dict create]
-  foreach path $paths {
-    dict set ends [get_full_name [get_property $path endpoint]] 1
-  }
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max $port_margin \
-      -group_path_count 300 -endpoint_path_count 1] {
-    if {![dict exists $ends [get_full_name [get_property $path endpoint]]]} {
-      lappend paths $path
+  # a search frees the paths of the one before, so each list is read whole
+  # before the next search
+  set count 0
+  set candidates [dict create]
+  foreach {from margin} [list {} $setup_margin [all_inputs -no_clocks] $port_margin] {
+    if {$from eq ""} {
+      set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 300 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -from $from -path_delay max -slack_max $margin -group_path_count 300 \
+        -endpoint_path_count 1]
     }
+    foreach path $paths {
+      utl::info FLW 1042 "round $round: [get_full_name [get_property $path endpoint]] setup [format %.1f [get_property $path slack]] ps"
+    }
+    incr count [llength $paths]
+    set candidates [dict merge $candidates [path_insts $paths 1]]
   }
-  foreach path $paths {
-    utl::info FLW 1042 "round $round: [get_full_name [get_property $path endpoint]] setup [format %.1f [get_property $path slack]] ps"
-  }
-  if {[llength $paths] == 0} {
+  if {$count == 0} {
     break
   }
-  set candidates [path_insts $paths 1]
   if {[dict size $candidates] == 0} {
-    utl::info FLW 1032 "round $round: [llength $paths] setup paths under the margin, no cell left to swap"
+    utl::info FLW 1032 "round $round: $count setup paths under the margin, no cell left to swap"
     break
   }
   dict for {inst_name target} $candidates {
@@ -193,7 +195,7 @@ for {set round 1} {$round <= 6} {incr round} {
     swap_cell $inst_name $target
   }
   routed_parasitics
-  utl::info FLW 1033 "round $round: [llength $paths] setup paths under the margin, [dict size $candidates] cells swapped faster"
+  utl::info FLW 1033 "round $round: $count setup paths under the margin, [dict size $candidates] cells swapped faster"
 }
 
 # A faster cell that now breaks hold goes back to the cell it had, since hold
