@@ -245,7 +245,7 @@ aclk, aresetn, axil_*, scan_*                west
 
 The top routes M1 to M7. Its grid joins the slices' M6 straps with M7 straps, under M8 and M9. The slices draw about nine tenths of the top's power (53 mW each in the sign-off power analysis), so the grid is densest over them. The M7 straps stand 5.4 um apart on each rail over the slices and 10.8 um apart in the strips. M8 and M9 carry supply only, at their greatest width of 2 um, M8 10.8 um and M9 21.6 um apart on each rail. The top is fed at C4 bumps 43.2 um apart in x and 50 um apart in y on each rail, on every other M9 strap. The static IR drop limit of 3% per rail is shared as 0.5% in the slice and 2.5% at the top, with 3 mW for each macro.
 
-The last timing, slew and clock-slew misses of the routed top are repaired on its routed database, against parasitics extracted from its wires, in two stages ahead of the final report. The ECO stage splits the clock leaves whose far registers miss the clock slew limit, gives a load on a setup path under 20 ps that sits behind two or more buffers in series of one buffer tree a buffer of its own on the tree's first buffer (where the buffers that it passes by take 50 ps more than 2 ps for each um of the new wire), repairs slew, setup and hold (the hold repair keeps 20 ps of setup slack, since the new nets are timed on placement estimates), adds chains of hold buffers at the D pins that the repair leaves, adds chains of delay cells for the hold misses that only timing across the hierarchy sees, legalizes only the new and resized cells, and routes the whole top again: global routes made as the flow's global route makes them, then the flow's own detailed-route stage. The slice's timing view carries one arc for each output, its longest path, so the top's own timing reads hold from a slice's outputs up to 220 ps late, and cannot see a hold miss at the top's registers that take them. The ECO's first step therefore times both levels' netlists and parasitics together at FF and at SS, and lists every endpoint within 100 ps of a hold miss on a path out of a slice. For each it reads up to 50 distinct hold paths under that window at each corner and keeps, as chain sites, the pins of the top's cells that every one of them through a slice passes at both corners, with their setup slack at SS, and, as branches, the first pin of the top's cells on each of those paths. The ECO carries each listed slack over by the least change that its own edits make to the top's own hold slack at that endpoint through any of its branches (a clock-slew split ahead of a clock gate moves a whole gated branch), and, where the result is under 10 ps, puts a chain on the latest site whose setup slack takes it, or, where no site does, a chain on each branch if every branch takes one. Paths that start and end in the top are left to the top's own hold repair, which sees them. The threshold-swap stage then gives the data cells on the setup paths under 15 ps the faster flavour of the same cell, and those on short hold paths the slower one where setup allows; the flavours share one layout, so no cell or wire moves, and the SLVT share stays under 30%. A last repair stage then mends the few hold, slew, clock-slew and port-skew misses that are left, each with the smallest change: a flavour change where it is enough, a larger cell, a repeater half way along the routed wire of a two-pin net whose far end misses the slew limit, a delay buffer taken out of a clock leaf, or a chain of delay cells on the latest pin of a short path whose setup slack takes it. A named change whose cell the ECO has already changed or removed is left out, with a warning. Only the nets at the changed cells lose their wires, and they are routed again in the same session, over the wires that stay.
+The last timing, slew and clock-slew misses of the routed top are repaired on its routed database, against parasitics extracted from its wires, in two stages ahead of the final report. The ECO stage splits the clock leaves whose far registers miss the clock slew limit, gives a load on a setup path under 20 ps that sits behind two or more buffers in series of one buffer tree a buffer of its own on the tree's first buffer (where the buffers that it passes by take 50 ps more than 2 ps for each um of the new wire), repairs slew, setup and hold (the hold repair keeps 20 ps of setup slack, since the new nets are timed on placement estimates), adds chains of hold buffers at the D pins that the repair leaves, adds chains of delay cells for the hold misses that only timing across the hierarchy sees, legalizes only the new and resized cells, and routes the whole top again: global routes made as the flow's global route makes them, then the flow's own detailed-route stage. The slice's timing view carries one arc for each output, its longest path, so the top's own timing reads hold from a slice's outputs up to 220 ps late, and cannot see a hold miss at the top's registers that take them. The ECO's first step therefore times both levels' netlists and parasitics together at FF and at SS, and lists every endpoint within 100 ps of a hold miss on a path out of a slice. For each it reads up to 50 distinct hold paths under that window at each corner and keeps, as chain sites, the pins of the top's cells that every one of them through a slice passes at both corners, with their setup slack at SS, and, as branches, the first pin of the top's cells on each of those paths. The ECO carries each listed slack over by the least change that its own edits make to the top's own hold slack at that endpoint through any of its branches (a clock-slew split ahead of a clock gate moves a whole gated branch), and, where the result is under 10 ps, puts a chain on the latest site whose setup slack takes it, or, where no site does, a chain on each branch if every branch takes one. Paths that start and end in the top are left to the top's own hold repair, which sees them. The threshold-swap stage then gives the data cells on the setup paths under 15 ps, and on those from input ports under 35 ps (its session of both corners counts input delays from an earlier clock arrival than sign-off's session of one corner), the faster flavour of the same cell, and those on short hold paths the slower one where setup allows; the flavours share one layout, so no cell or wire moves, and the SLVT share stays under 30%. A last repair stage then mends the few hold, slew, clock-slew and port-skew misses that are left, each with the smallest change: a flavour change where it is enough, a larger cell, a repeater half way along the routed wire of a two-pin net whose far end misses the slew limit, a delay buffer taken out of a clock leaf, or a chain of delay cells on the latest pin of a short path whose setup slack takes it. A named change whose cell the ECO has already changed or removed is left out, with a warning. Only the nets at the changed cells lose their wires, and they are routed again in the same session, over the wires that stay.
 
 Clocks and test
 ---------------
