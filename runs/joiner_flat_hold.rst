@@ -168,3 +168,63 @@ Its only common site was its D pin, and the ECO carried the listed slack over th
 Flat setup between registers (-30.0 ps) is the same path as the top's worst. On run 20's database at SS, the path reached the output of the first repeater after the slice (``g_level1[2].u_merge/place9406``) 22.4 ps later flat than in the top's own timing (1,071.4 against 1,049.0 ps): 8.4 ps at the slice's output (1,002.5 ps at slice 5's output buffer flat, 994.1 ps at the view's pin) and 13.9 ps more in the repeater, whose input slew is slower flat. The view's arcs thus read this output early for setup by about 20 ps; the cause inside the view was not read.
 
 The release target then ran the project's own checks on run 21's databases and ended with an error, on two items only: the top's sign-off (OPEN) and ``flat-timing`` (the misses above). All 37 scan chains of the top shift (``scan shift: 37 passed, 0 failed``), the four-state check and every bad case (scan cut, four-state, targets, flat timing without a slice's parasitics, floorplan) behave as they must, and the target run reads an SLVT share of 23.8% (16,953 of 71,089 cells), channels of 12.0 um and port-register skew at SS of 20.6 ps for clk and 1.5 ps for aclk.
+
+Run 22
+------
+
+Run 21 left setup at SS 7.9 ps short on five endpoints and flat hold worse than run 20. Changes, each read on run 21's databases first:
+
+- Hold across the hierarchy (``flow/joiner/eco.tcl``, commit 3b6630b): each listed slack is carried over by the least change of the top's own hold slack through any branch of the slice's paths, not through the earliest common site.
+- Buffer trees (``flow/joiner/eco.tcl``). The worst path of run 21 took slice 5's ``out_valid`` through four buffers to the enable logic of ``g_level1[2]``'s head clock gate, three of them in series, each driving 53 to 65 loads (362 ps at SS). A load on a setup path under 20 ps that sits behind two or more buffers in series of one tree now gets a BUFx4 of its own on the tree's first buffer, where the buffers that it passes by take 50 ps more than 2 ps for each um of the new wire. On run 21's sign-off database, in an own session at SS, the move took that path from -7.9 to +337.6 ps (the new net unextracted). The paths are read before the clock-slew splits, since after them the gate's path read over 20 ps on placement estimates and was not taken, and the moves are made after the splits, since ``insert_buffer`` after the network edits stopped on EST-0104 (inconsistent parasitics state).
+- A stronger clock-slew split was tried first, in the same session: a BUFx12f in place of the BUFx4 took the gate's clock slew at SS from 138 to 65 ps, but its earlier clock made the path worse (-32.2 ps against -7.9 ps; BUFx8 -20.4 ps). The BUFx4 stays.
+- The ECO's own hold repair keeps 20 ps of setup slack. In run 21 it put delay cells (``hold20070`` and others) on ``plane_valid`` paths that then missed setup by 1.0 to 5.6 ps with 42 ps or more of hold slack left at FF.
+- Threshold swaps (``flow/joiner/vt_swap.tcl``). The stage found cells by odb's ``findInst`` with the timer's name, which keeps the brackets of generate blocks unescaped, so it had never swapped a cell of the merge tree or the plane ports ("no cell left to swap" on a path of R cells). It now finds them through the timer. It also read the parasitics again only once, so its later rounds timed nets without wires (-1,457 ps after run 21's swaps); it now reads them after every round. Its setup margin is 15 ps, and 35 ps on paths from input ports: with both corners loaded its session counts input delays from an earlier clock arrival than a session of one corner, and read ``plane_valid[0]``'s path at +15.7 ps where a session of SS alone read -0.9 ps.
+- The stage runner no longer runs a stage or writes its stamp under ``make -n``. Make runs a recipe line that calls make even then, and a dry run of ``joiner-files`` had marked the ECO, threshold and repair stages of this build as done.
+
+Run 22 ran ``make joiner-files NUM_CORES=8`` in the release clone of run 21, from the ECO stage on (its route stage's inputs have not changed). Five starts stopped before the last: on the stamps of the dry run (stopped at once), on the gate's path not taken (after the hold lists), on EST-0104, in the repair stage after the ECO had finished (to mend the swap stage's name lookup), and on a crash of the swap stage (signal 11 in ``getProperty``, since a second path search frees the paths of the first; each list is now read whole before the next search). The ECO stage of commit 369d93a and the swap, repair, finishing and GDS stages of commit aaa9053 made the database.
+
+- ECO: 2,333 endpoints listed; 4 loads moved to the first buffer of their tree (among them ``g_level1[2].u_merge/_4108_/C``, listed at -8.2 ps; 8 others left on their trees, 7 of them routes of 358 to 810 um such as ``u_slice_7/scan_in[2]``, and ``g_level2[1].u_merge/_4099_/A`` at 68.6 um, 10 ps short of the rule); its own hold repair inserted 70 hold buffers; 1,168 chains across the hierarchy, 2,972 cells (961 endpoints at a common site, 131 with a chain on each branch, 55 branch pins that already had one), no endpoint left; 4,175 new or resized cells, at most 6.6 um of displacement. The session took 15 min 37 s, its detailed route 44 min at 14 threads (25,668 violations after the first iteration, 0 at the end, 27.8 GB at its peak).
+- Threshold swaps: before them setup -66.2 ps at SS (``u_slice_7/scan_in[2]``); 83 cells faster in three rounds, 200 slower for hold; after them setup +16.9 ps and hold +2.9 ps in the stage's own timing; SLVT share 23.49%.
+- Repair: one hold chain (``g_plane[0].u_port.spare_data[216]``, 2.9 ps), one delay buffer taken out of a clock leaf, 4 new or resized cells, 10 nets routed again, 0 violations.
+
+The pending rows were set from ``signoff run signoff/joiner.toml --only slack,electrical,clocks -j 8`` on run 22's database before its whole run. Setup passed (+1.1 ps at SS, hold +6.4 ps), so the row ``joiner:slack`` was removed; electrical and clocks passed.
+
+Flat timing (``make flat-run`` for each corner on run 22's final netlists and parasitics):
+
+====================== ========================= ========================= =========================
+corner, check          run 20                    run 21                    run 22
+====================== ========================= ========================= =========================
+SS setup               -45.5 ps on 13            -54.8 ps on 23            -49.9 ps on 6
+SS setup, registers    -10.9 ps on 3             -30.0 ps on 9             none under 0
+SS hold                -21.3 ps on 10            -26.7 ps on 146           +10.7 ps
+FF setup               +96.5 ps                  +97.6 ps                  +100.0 ps
+FF hold                -18.3 ps on 29            -27.5 ps on 293           -0.2 ps on 1
+====================== ========================= ========================= =========================
+
+Every flat setup miss at SS starts at an input port: ``scan_in[30]`` into slice 7 (-49.9 ps), ``plane_valid[0]`` to its port register (-18.4 ps) and head clock gate (-13.0 ps), and ``scan_in[27]``, ``[25]`` and ``[24]`` into slice 6. The input delays count from the SDC's mean clock arrival, and flat timing takes that mean over the slices' registers too (reference ``u_slice_0/u_lane_6/cancel_3``), while the top's sign-off takes the top's registers and passes these paths. The one flat hold miss is ``g_level1[3].u_merge/u_buffer.spare_data[226]`` at FF, behind slice 6 (-0.2 ps).
+
+The project's own checks on run 22's database: all 37 scan chains of the top shift (``scan shift: 37 passed, 0 failed``, and the cut chain fails as it must), and the target run reads an SLVT share of 23.5% (16,952 of 72,210 cells), channels of 12.0 um and port-register skew at SS of 25.4 ps for clk and 1.5 ps for aclk. The four-state and floorplan checks were not run again on this database. The ECO's new message for the tree moves shares its number (FLW-1039) with the swap stage's count of applied swaps.
+
+The top's whole sign-off run on run 22's database (``signoff run signoff/joiner.toml -j 12 --out build/signoff_run22 --record``, in the release clone at commit 0b1be0f) ended::
+
+   PASS  slack        30 of 30 items passed, 373 s
+   PASS  drc          3 of 3 items passed, 2476 s
+   SIGNOFF PASS joiner: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Figures of sign-off's report, functional mode:
+
+========================== ====================== ====================== ======================
+check                      run 20                 run 21                 run 22
+========================== ====================== ====================== ======================
+setup at SS / TT / FF (ps) +0.2 / +65.5 / +96.5   -7.9 / +66.9 / +97.6   +1.1 / +71.0 / +100.0
+hold at SS / TT / FF (ps)  +16.1 / +13.8 / +5.3   +4.8 / +15.0 / +5.8    +10.7 / +15.3 / +6.4
+clock slew at TT           55.6 ps                59.9 ps                55.8 ps
+port-register skew         43.4 ps                43.8 ps                47.1 ps
+routing, drc, lvs          pass                   pass                   pass
+static IR drop             2.25%                  2.25%                  2.24%
+cell area                  8,926.9 um2            8,864.0 um2            8,945.9 um2
+placed cells               71,947                 71,089                 72,210
+power                      484.0 mW               483.9 mW               484.0 mW
+========================== ====================== ====================== ======================
+
+Setup at SS passes by 1.1 ps. The slice was not run again: its database is run 21's, which passed (SIGNOFF PASS). This run is not a release run: the database was built in the release clone by ``make joiner-files`` from the ECO stage on, with the five stopped starts above, not by ``make signoff`` from an empty build folder; the four-state, floorplan and flat-timing bad-case checks of the release target were not run on it.

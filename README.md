@@ -4,7 +4,7 @@ The cross-plane reduction joiner of a four-plane AI NIC. It adds the FP32 partia
 
 ![routed top](runs/joiner_route.png)
 
-This revision is not signed off. The slice passes its whole sign-off run (SIGNOFF PASS, record "Slice rebuilt with buffered scan outputs: SIGNOFF PASS" in runs/; again in run 21). The top passed its whole sign-off run for the first time in run 19, on run 18's database (record "Top: a repair stage on the routed top, and hold across the hierarchy"), while the project's own flat timing across the hierarchy missed hold on hundreds of first-level merge registers behind the slices' outputs: the slice's timing view carries only the longest path to each output, so the top, and sign-off with it, cannot see these paths. The ECO stage lists those paths by flat timing and chains them (record "Top: hold across the hierarchy mended in the ECO stage"). Run 20 left 10 flat hold misses at SS and 29 at FF and failed sign-off on one slew pin. Run 21 is the release run, `make signoff`, in a clean clone at commit 313de67 (pending rows of 768a112, read from the same database before the top's whole run): the slice passes (SIGNOFF PASS) and the top's whole sign-off run ends SIGNOFF OPEN on one item, setup at SS (-7.9 ps on 5 endpoints, from slice 5's out_valid to a merge level's head clock gate behind the ECO's clock-slew split buffer, and from input ports; open in signoff/pending); hold (+4.8 ps at SS, +5.8 ps at FF), electrical (the slew miss of run 20 mended), clocks, routing, DRC, LVS and IR pass. Its flat timing misses hold on 146 endpoints at SS (-26.7 ps) and 293 at FF (-27.5 ps): most likely because the ECO carried the listed slacks over through the D pin, not through the slice's paths, so that registers that its clock splits moved got no chain (read for one register, not confirmed from the ECO's own slacks); the ECO now carries them through each branch of those paths (commit 3b6630b, not yet run). The release target ran every step to its end (01:15, after one restart of its ECO stage by hand, recorded) and failed, as it must while these items are open: the top's sign-off is OPEN and flat-timing fails; the scan shift, four-state, target, floorplan and flat bad-case checks pass. Every miss is listed in signoff/pending. The RTL is frozen at commit 92a6a95 (Cross-plane reduction joiner, section RTL freeze).
+This revision is not signed off, since the project's own flat timing across the hierarchy still fails. The slice passes its whole sign-off run (SIGNOFF PASS, record "Slice rebuilt with buffered scan outputs: SIGNOFF PASS" in runs/; again in run 21, the release run at commit 313de67). The top passes its whole sign-off run on run 22's database (SIGNOFF PASS, record "Top: hold across the hierarchy mended in the ECO stage", run 22): setup +1.1 ps at SS, hold +6.4 ps at FF, with electrical, clocks, routing, DRC, LVS and IR passing. Run 22 was built from the ECO stage on in the clone of run 21's release run, with the ECO's buffer-tree moves and the corrected threshold swaps, not by a whole `make signoff` from an empty build folder. Its flat timing misses hold on 1 endpoint at FF (-0.2 ps) and setup at SS on 6 paths from input ports (-49.9 ps), none between registers: flat timing counts input delays from the mean clock arrival over the slices' registers too, while the top's sign-off, where these paths pass, takes the top's own. Every miss is listed in signoff/pending. The RTL is frozen at commit 92a6a95 (Cross-plane reduction joiner, section RTL freeze).
 
 ## Targets and results
 
@@ -20,19 +20,18 @@ This revision is not signed off. The slice passes its whole sign-off run (SIGNOF
 | hold after placement at FF, ideal clocks (slice / top) | 0 or better | -12.4 ps / +2.7 ps | `make slice-report joiner-report` | 6932617 |
 | slice utilization | 53% | 53.39% placed | `make target-run LEVEL=slice target_stage=6_final` | d90bd97 |
 | channels between slices | at most 12 um | 12.0 um | `make target-run LEVEL=joiner` | 6932617 |
-| SLVT share of cells (slice / top) | at most 32% | 19.9% routed / 23.8% routed (run 21) | `make target-run target_stage=6_final` | d90bd97 / 313de67 |
-| scan chains (slice / top) | 4 per slice, own chains at the top | 4 of 1,621 to 1,622 / 32 of 1,621 to 1,622 through the slices, 4 of 1,921 to 1,922 and 1 of 78; all 37 shift (run 21) | `make scan-check` | 6932617 / 313de67 |
+| SLVT share of cells (slice / top) | at most 32% | 19.9% routed / 23.5% routed (run 22) | `make target-run target_stage=6_final` | d90bd97 / aaa9053 |
+| scan chains (slice / top) | 4 per slice, own chains at the top | 4 of 1,621 to 1,622 / 32 of 1,621 to 1,622 through the slices, 4 of 1,921 to 1,922 and 1 of 78; all 37 shift (run 22) | `make scan-check` | 6932617 / aaa9053 |
 | control outputs known after reset (four-state) | none unknown | 0 of 400 cycles | `make x-check` | e059284 |
 | cells at first synthesis (slice / top) | 26,000 / 18,000 estimated | 43,351 / 46,605 | `make slice-synth joiner-synth` | c99e9f5 |
 | setup at SS and hold at FF, routed, with parasitics (slice) | 0 or better | +27.1 ps / +5.4 ps | `signoff run signoff/slice.toml` | d90bd97 |
-| setup at SS and hold at FF, routed, with parasitics (top) | 0 or better | -7.9 ps on 5 endpoints (open) / +5.8 ps (SS hold +4.8 ps), run 21 | `make signoff` | 313de67 |
-| setup at SS and hold at FF across the hierarchy (flat) | 0 or better | -54.8 ps on 23 (-30.0 ps on 9 between registers) / -27.5 ps on 293, SS hold -26.7 ps on 146, run 21 (open; run 20: SS hold -21.3 ps on 10, FF hold -18.3 ps on 29) | `make flat-run` for each corner | 313de67 |
-| skew at port registers (slice / top) | at most 55.6 ps | 44.1 ps / 20.6 ps at SS, 43.8 ps at FF (run 21) | `signoff run`, `make target-run` | d90bd97 / 313de67 |
-| static IR drop (slice / top) | 0.5% / 2.5% | VDD 0.452%, VSS 0.445% / worst rail 2.25% (run 21) | `signoff run` | d90bd97 / 313de67 |
-| DRC, LVS, antennas (slice / top) | clean | clean (the kit has no antenna rules) / clean (run 21) | `signoff run` | d90bd97 / 313de67 |
-| sign-off (slice / top) | SIGNOFF PASS | SIGNOFF PASS (again in run 21) / SIGNOFF OPEN in run 21 on setup at SS (open); the last SIGNOFF PASS was run 19, on run 18's database; flat timing, the project's own check, open | `make signoff` | d90bd97, 313de67 / ceefcc0, 313de67 |
+| setup at SS and hold at FF, routed, with parasitics (top) | 0 or better | +1.1 ps / +6.4 ps (SS hold +10.7 ps), run 22 | `signoff run signoff/joiner.toml` | aaa9053 |
+| setup at SS and hold at FF across the hierarchy (flat) | 0 or better | -49.9 ps on 6, all from input ports, none between registers / -0.2 ps on 1, SS hold +10.7 ps, run 22 (open; run 21: SS setup -54.8 ps on 23, FF hold -27.5 ps on 293) | `make flat-run` for each corner | aaa9053 |
+| skew at port registers (slice / top) | at most 55.6 ps | 44.1 ps / 25.4 ps at SS, 47.1 ps at sign-off's worst corner (run 22) | `signoff run`, `make target-run` | d90bd97 / aaa9053 |
+| static IR drop (slice / top) | 0.5% / 2.5% | VDD 0.452%, VSS 0.445% / worst rail 2.24% (run 22) | `signoff run` | d90bd97 / aaa9053 |
+| DRC, LVS, antennas (slice / top) | clean | clean (the kit has no antenna rules) / clean (run 22) | `signoff run` | d90bd97 / aaa9053 |
+| sign-off (slice / top) | SIGNOFF PASS | SIGNOFF PASS (again in run 21) / SIGNOFF PASS on run 22's database; flat timing, the project's own check, open | `make signoff` / `signoff run signoff/joiner.toml` | d90bd97, 313de67 / aaa9053 |
 
-The slice's utilization after placement and every check that needs a routed database are open, and are listed in signoff/pending. The port-register skew figures are trivial until the clock trees are built.
 
 ## Layout
 
