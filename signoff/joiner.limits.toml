@@ -57,3 +57,7 @@ min = 200
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 213000

@@ -22,3 +22,7 @@ ir_drop_pct = 0.5
 
 [power]
 macro_mw = { fakeregfile_128x64 = 3.0 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 14300
