@@ -158,7 +158,8 @@ command                                   what it checks                        
 `make target-checks`                      slice utilization on the placed database (53% within a point),         utilization_cells_lost.tcl,
                                           channels between slices (at most 12 um), SLVT share (at most 32%),     channel_wide.tcl, slvt_swapped.tcl,
                                           skew of the registers on port paths (5% of the period or 30 ps)        port_skew_late.tcl
-`make flat-timing`                        setup and hold at SS and FF across the hierarchy in sta: both final    flat_timing_slice_unread.tcl (one slice's
-                                          netlists, the top linked through the slice's, each slice's parasitics  parasitics left out; `make
-                                          at its instance path, no driver without parasitics                     flat-timing-case`)
+`make flat-timing`                        setup and hold at SS and FF in both modes across the hierarchy in sta: flat_timing_slice_unread.tcl (one slice's
+                                          both final netlists, the top linked through the slice's, each slice's  parasitics left out; `make
+                                          parasitics at its instance path, no driver without parasitics, port    flat-timing-case`)
+                                          delays counted from the top's own registers
 ========================================= ====================================================================== ==========================================

@@ -1,7 +1,12 @@
+if {![info exists ::env(FLAT_REFERENCE)]} {
+  puts "FAIL  FLAT_REFERENCE is not set"
+  exit 1
+}
 source [file join [file dirname [info script]] flat_load.tcl]
 
 set failures 0
 set out [open $::env(FLAT_REPORT) w]
+puts $out "mode $::env(FLAT_MODE)"
 puts $out "corner $::env(FLAT_CORNER)"
 puts $out "unannotated_drivers $unannotated"
 puts $out "unconnected_drivers $floating"
@@ -16,15 +21,11 @@ foreach {kind side} {setup max hold min} {
   puts $out [format "%s_tns_ps %.1f" $kind $tns]
   puts $out "${kind}_violations [sta::endpoint_violation_count $side]"
   set verdict [expr {$wns >= 0 ? "PASS" : "FAIL"}]
-  puts [format "%s  %s %s worst slack %.1f ps" $verdict $::env(FLAT_CORNER) $kind $wns]
+  puts [format "%s  %s %s %s worst slack %.1f ps" $verdict $::env(FLAT_MODE) $::env(FLAT_CORNER) $kind $wns]
   incr failures [expr {$wns < 0}]
 }
 
-# The same slacks between registers alone: paths from input ports and to
-# output ports are counted from the reference pin that the SDC's mean clock
-# arrival picks, and flat, that mean takes in the slices' registers too, so
-# those budgets are not the ones that the top's own timing reads. Reported
-# beside the figures above, which decide.
+# the same slacks between registers alone, beside the figures above, which decide
 foreach {kind side} {setup max hold min} {
   set count 0
   set worst ""
@@ -45,7 +46,9 @@ foreach {kind side} {setup max hold min} {
   }
 }
 foreach key [lsort [array names ::clock_arrival::chosen]] {
-  puts $out "reference_pin [lindex [split $key ,] 0] [lindex [split $key ,] 1]"
+  lassign [split $key ,] clock label
+  puts $out "reference_pin $clock $label"
+  puts $out [format "reference_off_ps %s %.2f" $clock [expr {$::flat_reference_off($clock) * 1e12}]]
 }
 close $out
 
