@@ -173,7 +173,7 @@ ECO_FLAT_HOLD_WINDOW := 100
 # chain sites
 ECO_FLAT_HOLD_PATHS := 50
 eco_flat := $(build)/joiner/eco_flat
-eco_flat_run = FLAT_HOLD_TARGET=$(ECO_FLAT_HOLD_WINDOW) FLAT_HOLD_PATHS=$(ECO_FLAT_HOLD_PATHS) FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
+eco_flat_run = FLAT_HOLD_TARGET=$(ECO_FLAT_HOLD_WINDOW) FLAT_HOLD_PATHS=$(ECO_FLAT_HOLD_PATHS) FLAT_MODE=func FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
   FLAT_SLICE_NETLIST=$(call results,slice)/6_final.v FLAT_SLICE_SPEF=$(call results,slice)/6_final.spef \
   FLAT_TOP_NETLIST=$(eco_flat)/5_route.v FLAT_TOP_SPEF=$(eco_flat)/5_route.spef \
   FLAT_SDC=$(CURDIR)/constraints/joiner_func.sdc FLAT_REPORT=$(eco_flat)/$(3) \
@@ -408,11 +408,14 @@ target-cases: slice-place joiner-place
 flat_dir := $(build)/flat
 flat_libs = $(shell $(call orfs,slice) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
 FLAT_CORNER ?= slow
+FLAT_MODE ?= func
 
 flat-timing: slice-final joiner-final
 	status=0; \
-	for corner in slow fast; do \
-	  $(MAKE) --no-print-directory flat-run FLAT_CORNER=$$corner FLAT_OUT=$(flat_dir)/$$corner || status=1; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(MAKE) --no-print-directory flat-run FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(flat_dir)/$${mode}_$$corner || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -425,22 +428,34 @@ flat-timing-case: slice-final joiner-final
 
 flat-run:
 	mkdir -p $(flat_dir)
-	FLAT_CORNER=$(FLAT_CORNER) FLAT_LIBS="$(call flat_libs,$(shell echo $(FLAT_CORNER) | tr a-z A-Z))" \
+	FLAT_MODE=$(FLAT_MODE) FLAT_LIBS="$(call flat_libs,$(shell echo $(FLAT_CORNER) | tr a-z A-Z))" FLAT_VIEW=$(views)/joiner_slice_$(FLAT_CORNER).lib \
+	  FLAT_TOP_ODB=$(call results,joiner)/6_final.odb FLAT_TOP_SPEF=$(call results,joiner)/6_final.spef \
+	  FLAT_SDC=$(CURDIR)/constraints/joiner_$(FLAT_MODE).sdc FLAT_REFERENCE=$(FLAT_OUT).reference \
+	  $(OPENROAD) -exit -no_init scripts/flat_reference.tcl > $(FLAT_OUT).reference.log 2>&1 \
+	  || { tail -20 $(FLAT_OUT).reference.log; exit 1; }
+	grep "^reference of" $(FLAT_OUT).reference.log
+	FLAT_REFERENCE=$(FLAT_OUT).reference FLAT_MODE=$(FLAT_MODE) FLAT_CORNER=$(FLAT_CORNER) FLAT_LIBS="$(call flat_libs,$(shell echo $(FLAT_CORNER) | tr a-z A-Z))" \
 	  FLAT_SLICE_NETLIST=$(call results,slice)/6_final.v FLAT_SLICE_SPEF=$(call results,slice)/6_final.spef \
 	  FLAT_TOP_NETLIST=$(call results,joiner)/6_final.v FLAT_TOP_SPEF=$(call results,joiner)/6_final.spef \
-	  FLAT_SDC=$(CURDIR)/constraints/joiner_func.sdc FLAT_REPORT=$(FLAT_OUT).txt $(if $(FLAT_CASE),FLAT_CASE=$(FLAT_CASE)) \
+	  FLAT_SDC=$(CURDIR)/constraints/joiner_$(FLAT_MODE).sdc FLAT_REPORT=$(FLAT_OUT).txt $(if $(FLAT_CASE),FLAT_CASE=$(FLAT_CASE)) \
 	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_OUT).log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL)  " $(FLAT_OUT).log; \
 	test $$status -eq 0 && grep -q "^hold_wns_ps" $(FLAT_OUT).txt
 
 # release: every level from the checkout to GDS, the sign-off command on each,
 # then the project's own checks on the final databases; every step runs, and the
-# target fails if any did
+# target fails if any did. The slice's sign-off runs beside the top's build,
+# which needs none of its results.
 SIGNOFF_FLAGS ?=
+SLICE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff
-signoff: slice-files slice-views joiner-files
+signoff: slice-files slice-views
+	mkdir -p $(build)
 	status=0; \
-	signoff run signoff/slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/slice.toml $(SLICE_SIGNOFF_FLAGS) > $(build)/signoff_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory joiner-files || status=1; \
+	wait $$slice || status=1; \
+	cat $(build)/signoff_slice.log; \
 	signoff run signoff/joiner.toml $(SIGNOFF_FLAGS) || status=1; \
 	for target in scan-check x-check x-check-cases target-checks target-cases flat-timing flat-timing-case \
 	    slice-check joiner-check check-floorplan-cases; do \

@@ -247,6 +247,13 @@ The top routes M1 to M7. Its grid joins the slices' M6 straps with M7 straps, un
 
 The last timing, slew and clock-slew misses of the routed top are repaired on its routed database, against parasitics extracted from its wires, in two stages ahead of the final report. The ECO stage splits the clock leaves whose far registers miss the clock slew limit, gives a load on a setup path under 20 ps that sits behind two or more buffers in series of one buffer tree a buffer of its own on the tree's first buffer (where the buffers that it passes by take 50 ps more than 2 ps for each um of the new wire), repairs slew, setup and hold (the hold repair keeps 20 ps of setup slack, since the new nets are timed on placement estimates), adds chains of hold buffers at the D pins that the repair leaves, adds chains of delay cells for the hold misses that only timing across the hierarchy sees, legalizes only the new and resized cells, and routes the whole top again: global routes made as the flow's global route makes them, then the flow's own detailed-route stage. The slice's timing view carries one arc for each output, its longest path, so the top's own timing reads hold from a slice's outputs up to 220 ps late, and cannot see a hold miss at the top's registers that take them. The ECO's first step therefore times both levels' netlists and parasitics together at FF and at SS, and lists every endpoint within 100 ps of a hold miss on a path out of a slice. For each it reads up to 50 distinct hold paths under that window at each corner and keeps, as chain sites, the pins of the top's cells that every one of them through a slice passes at both corners, with their setup slack at SS, and, as branches, the first pin of the top's cells on each of those paths. The ECO carries each listed slack over by the least change that its own edits make to the top's own hold slack at that endpoint through any of its branches (a clock-slew split ahead of a clock gate moves a whole gated branch), and, where the result is under 10 ps, puts a chain on the latest site whose setup slack takes it, or, where no site does, a chain on each branch if every branch takes one. Paths that start and end in the top are left to the top's own hold repair, which sees them. The threshold-swap stage then gives the data cells on the setup paths under 15 ps, and on those from input ports under 35 ps (its session of both corners counts input delays from an earlier clock arrival than sign-off's session of one corner), the faster flavour of the same cell, and those on short hold paths the slower one where setup allows; the flavours share one layout, so no cell or wire moves, and the SLVT share stays under 30%. A last repair stage then mends the few hold, slew, clock-slew and port-skew misses that are left, each with the smallest change: a flavour change where it is enough, a larger cell, a repeater half way along the routed wire of a two-pin net whose far end misses the slew limit, a delay buffer taken out of a clock leaf, or a chain of delay cells on the latest pin of a short path whose setup slack takes it. A named change whose cell the ECO has already changed or removed is left out, with a warning. Only the nets at the changed cells lose their wires, and they are routed again in the same session, over the wires that stay.
 
+Timing across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own timing, and its sign-off, read each slice as its timing view, which OpenSTA's write_timing_model writes in a session of one corner. The view gives each output one arc from `clk`, and the arc's tables hold the latest path to that output. Liberty gives an arc one delay table for each transition, and the writer has no option for the earliest path. At FF the view therefore times a slice's output up to 220 ps later than its shortest path, and no timing of the top with its views can see a hold miss at a top register that takes a slice's output. A second view of the earliest paths, read for hold alone, would need a writer of its own and a second Liberty file for each corner in the slice's hand-off, which the top's sign-off configuration does not take, so this revision does not attempt it. Hold across the boundary is judged by timing both levels' netlists together, and every change at the top repeats the ECO stage's step that does so.
+
+Flat timing (`make flat-timing`) loads both final netlists in sta, the top linked through the slice's netlist and each slice's parasitics read at its instance path, and times setup and hold in both modes at SS and at FF. Every path decides, ports included. Port delays in the SDCs count from the clock pin of the register nearest the mean clock arrival. The top's sign-off takes that mean over the top's own registers, since the slices are views there. Flat, the slices' registers would join the mean, and the top's own registers near the slices are clocked later than with the views (the crossbar's and merge levels' registers by 13 to 22 ps on average, run 22 at FF). Flat timing therefore first times the top with the slices' views, as sign-off does, to find the reference register and its early and late clock arrival, and then counts the port delays from the top's register whose flat arrival comes nearest to it. In shift mode the scan enable's case is set on the scan flops' select pins and the slices' views instead of the port, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1.
+
 Clocks and test
 ---------------
 
