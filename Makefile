@@ -433,16 +433,123 @@ flat-run:
 	grep -E "^(PASS|FAIL)  " $(FLAT_OUT).log; \
 	test $$status -eq 0 && grep -q "^hold_wns_ps" $(FLAT_OUT).txt
 
+# views for chip integration at each level, in $(HANDOFF_DIR)/LEVEL; the
+# layout, netlist and parasitics are the flow's own, written beside the final
+# database under its name, and the second revision names its own databases,
+# slice views and folder
+HANDOFF_DIR ?= $(build)/handoff
+HANDOFF_SLICE_ODB ?= $(call results,slice)/6_final.odb
+HANDOFF_JOINER_ODB ?= $(call results,joiner)/6_final.odb
+HANDOFF_SLICE_VIEWS ?= $(views)
+handoff_corners := slow typical fast
+handoff_modes := func shift
+handoff_odb.slice = $(HANDOFF_SLICE_ODB)
+handoff_odb.joiner = $(HANDOFF_JOINER_ODB)
+handoff_design.slice := joiner_slice
+handoff_design.joiner := joiner
+handoff_views = $(addprefix $(1)/$(handoff_design.$(2)),.gds .lef .v \
+  $(foreach corner,$(handoff_corners),_$(corner).lib _$(corner).spef) $(foreach mode,$(handoff_modes),_$(mode).sdc))
+handoff_inputs = $(foreach extension,odb gds v spef,$(basename $(handoff_odb.$(1))).$(extension)) \
+  $(foreach mode,$(handoff_modes),constraints/$(1)_$(mode).sdc) flow/common/handoff_sdc.tcl \
+  $(HANDOFF_SLICE_VIEWS)/joiner_slice.lef $(foreach corner,$(handoff_corners),$(HANDOFF_SLICE_VIEWS)/joiner_slice_$(corner).lib)
+
+.PHONY: handoff handoff-slice handoff-joiner handoff-run handoff-check handoff-case
+handoff: handoff-slice handoff-joiner
+
+handoff-slice:
+	$(PYTHON) scripts/stage.py --stamp $(HANDOFF_DIR)/stamps/slice --input $(call handoff_inputs,slice) \
+	  --output $(call handoff_views,$(HANDOFF_DIR)/slice,slice) -- $(MAKE) --no-print-directory handoff-run LEVEL=slice
+
+handoff-joiner:
+	$(PYTHON) scripts/stage.py --stamp $(HANDOFF_DIR)/stamps/joiner --input $(call handoff_inputs,joiner) flow/slice/views.tcl \
+	  --output $(call handoff_views,$(HANDOFF_DIR)/joiner,joiner) -- $(MAKE) --no-print-directory handoff-run LEVEL=joiner
+
+handoff_out = $(HANDOFF_DIR)/$(LEVEL)
+handoff_work = $(HANDOFF_DIR)/work/$(LEVEL)
+handoff_stem = $(basename $(handoff_odb.$(LEVEL)))
+handoff_name = $(handoff_out)/$(handoff_design.$(LEVEL))
+handoff_time = /usr/bin/time -a -o $(handoff_work)/resources.txt -f "$(1) %e s %M kB"
+handoff_libs = $(shell $(call orfs,$(LEVEL)) print-$(1) | sed -n 's/^$(1): //p')
+
+# each session writes one corner's Liberty or one mode's constraints, and its
+# time and peak memory go to resources.txt
+handoff-run:
+	rm -rf $(handoff_out) $(handoff_work)
+	mkdir -p $(handoff_out) $(handoff_work)
+
+	$(call handoff_time,gds) cp $(handoff_stem).gds $(handoff_name).gds
+	$(call handoff_time,netlist) cp $(handoff_stem).v $(handoff_name).v
+	for corner in $(handoff_corners); do \
+	  $(call handoff_time,spef_$$corner) cp $(handoff_stem).spef $(handoff_name)_$$corner.spef || exit 1; \
+	done
+
+	$(MAKE) --no-print-directory handoff-$(LEVEL)-timing
+
+	for mode in $(handoff_modes); do \
+	  $(call handoff_time,sdc_$$mode) $(call orfs,$(LEVEL)) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) \
+	    ODB_FILE=$(handoff_odb.$(LEVEL)) SPEF_FILE=$(handoff_stem).spef MODE_SDC=$(CURDIR)/constraints/$(LEVEL)_$$mode.sdc \
+	    HANDOFF_SDC=$(handoff_name)_$$mode.sdc run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl \
+	    RUN_LOG_NAME_STEM=handoff_sdc_$$mode > $(handoff_work)/sdc_$$mode.log 2>&1 || { tail -n 20 $(handoff_work)/sdc_$$mode.log; exit 1; }; \
+	done
+	cat $(handoff_work)/resources.txt
+	$(MAKE) --no-print-directory handoff-check
+
+# the slice's timing views are those that the top was built with
+.PHONY: handoff-slice-timing handoff-joiner-timing
+handoff-slice-timing:
+	$(call handoff_time,lef) cp $(HANDOFF_SLICE_VIEWS)/joiner_slice.lef $(handoff_name).lef
+	for corner in $(handoff_corners); do \
+	  $(call handoff_time,lib_$$corner) cp $(HANDOFF_SLICE_VIEWS)/joiner_slice_$$corner.lib $(handoff_name)_$$corner.lib || exit 1; \
+	done
+
+# one corner a session, through the slices' views of that corner, from the
+# constraints without port drivers, which write_timing_model would count into
+# every arc; the abstract is written in every session, the last one stays
+handoff-joiner-timing:
+	sed '/set_driving_cell/d' constraints/joiner_func.sdc > $(handoff_work)/timing_view.sdc
+	for corner in $(handoff_corners); do \
+	  $(call handoff_time,lib_$$corner) $(call orfs,joiner) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) \
+	    TYPICAL_LIB_FILES="$(call handoff_libs,TC_NLDM_LIB_FILES) $(HANDOFF_SLICE_VIEWS)/joiner_slice_typical.lib" \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(handoff_out) ODB_FILE=$(handoff_odb.joiner) SPEF_FILE=$(handoff_stem).spef \
+	    SDC_FILE=$(handoff_work)/timing_view.sdc run RUN_SCRIPT=$(CURDIR)/flow/slice/views.tcl \
+	    RUN_LOG_NAME_STEM=handoff_views_$$corner > $(handoff_work)/lib_$$corner.log 2>&1 \
+	    || { tail -n 20 $(handoff_work)/lib_$$corner.log; exit 1; }; \
+	  grep "FLW-0951" $(handoff_work)/lib_$$corner.log; \
+	done
+
+# every view must be there, not empty, and each Liberty must be its own corner's
+handoff-check:
+	status=0; \
+	for view in $(call handoff_views,$(handoff_out),$(LEVEL)); do \
+	  if [ ! -s $$view ]; then echo "FAIL  missing or empty $$view"; status=1; fi; \
+	done; \
+	for corner in $(handoff_corners); do \
+	  lib=$(handoff_name)_$$corner.lib; \
+	  if [ -s $$lib ] && ! grep -q "^library ($(handoff_design.$(LEVEL))_$$corner)" $$lib; then \
+	    echo "FAIL  $$lib is not the $$corner corner's"; status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "PASS  $(LEVEL): $(words $(call handoff_views,$(handoff_out),$(LEVEL))) views in $(handoff_out)"
+
+# a hand-off folder with one empty view must fail on it
+handoff-case:
+	if $(MAKE) --no-print-directory handoff-check LEVEL=slice HANDOFF_DIR=$(CURDIR)/tests/cases/handoff_empty \
+	    > $(build)/handoff_case.log 2>&1; then \
+	  cat $(build)/handoff_case.log; echo "handoff-check passed an empty view"; exit 1; \
+	fi
+	cat $(build)/handoff_case.log
+	grep -q "^FAIL  missing or empty .*/joiner_slice_typical.spef" $(build)/handoff_case.log
+
 # release: every level from the checkout to GDS, the sign-off command on each,
-# then the project's own checks on the final databases; every step runs, and the
-# target fails if any did
+# the views for integration, then the project's own checks on the final
+# databases; every step runs, and the target fails if any did
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: slice-files slice-views joiner-files
 	status=0; \
 	signoff run signoff/slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/joiner.toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in scan-check x-check x-check-cases target-checks target-cases flat-timing flat-timing-case \
+	for target in handoff handoff-case scan-check x-check x-check-cases target-checks target-cases flat-timing flat-timing-case \
 	    slice-check joiner-check check-floorplan-cases; do \
 	  $(MAKE) --no-print-directory $$target scan_stage=6_final target_stage=6_final || { echo "FAIL  $$target"; status=1; }; \
 	done; \

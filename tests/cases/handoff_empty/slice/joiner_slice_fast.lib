@@ -1,0 +1,2 @@
+library (joiner_slice_fast) {
+}
