@@ -13,8 +13,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # The port budgets count from the register nearest the mean clock arrival at
-# every corner loaded. write_sdc names that register, so the constraints need
-# no helper where they are read.
+# every corner loaded. write_sdc names that register, so the constraints can be
+# read without the sign-off tool's SDC procedures.
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 write_sdc -no_timestamp $::env(HANDOFF_SDC)
