@@ -44,7 +44,7 @@ This revision is not signed off, since the project's own flat timing across the 
 | constraints/ | SDC for each level and mode |
 | flow/ | OpenROAD-flow-scripts configurations and the project's Tcl hooks |
 | signoff/ | sign-off configurations, locked limits and open items |
-| doc/ | specification, design review, models, verification plan |
+| doc/ | specification, design review, models, verification plan, integration |
 | runs/ | run records and layout pictures |
 
 ## Tools
@@ -61,4 +61,16 @@ The project needs the machine's `signoff` command (the sign-off checks), OpenROA
 | `make scan-check target-checks target-cases` | scan shift through every chain of both levels, and the project's own target checks with their bad cases |
 | `signoff run signoff/slice.toml`, `signoff run signoff/joiner.toml` | sign-off of each level, slice first |
 | `make flat-timing flat-timing-case` | setup and hold across the hierarchy at SS and FF, from both levels' final netlists and parasitics, one corner a run, with its bad case |
-| `make signoff` | the release run: both levels from a clean checkout to GDS, the sign-off command on each, and every check above on the final databases (`scan_stage=6_final target_stage=6_final`) |
+| `make handoff` | the views for chip integration at both levels, in build/handoff/slice and build/handoff/joiner, from the final databases. A level is written again only when its inputs change, and the target fails on a missing or empty view |
+| `make signoff` | the release run: both levels from a clean checkout to GDS, the sign-off command on each, the hand-off views, and every check above on the final databases (`scan_stage=6_final target_stage=6_final`) |
+
+## Hand-off views
+
+`make handoff` writes these files for each level, with NAME `joiner_slice` or `joiner`. The integration document (Joiner integration) gives the ports, budgets, clocks, resets, scan chains, supply and bumps that go with them.
+
+- NAME.gds, the layout (the top's with the slices merged in)
+- NAME.lef, the abstract
+- NAME.v, the netlist
+- NAME_slow.lib, NAME_typical.lib, NAME_fast.lib, the timing models at SS, TT and FF, one corner a session
+- NAME_slow.spef, NAME_typical.spef, NAME_fast.spef, the parasitics of the final extraction
+- NAME_func.sdc, NAME_shift.sdc, the constraints of each mode, with the budgets' reference registers named
