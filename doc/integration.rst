@@ -15,7 +15,7 @@ clock       port    pin          func     shift     uncertainty  domain
 
 The uncertainty is given as setup / hold. `clk` and `aclk` must come from one source, with every rising edge of `aclk` on a rising edge of `clk` at the block's pins. The block times the two clocks as one domain and has no synchronizer between them, so any skew between the two pins that the chip adds is covered only by the uncertainty above. In shift mode both clocks run at the same period with aligned edges.
 
-The top balances three groups of registers by delay buffers at their roots: its own `clk` registers, the slices' registers and its `aclk` registers. The insertion delays below are the clock-tree-path arcs of the Liberty views, from the earliest to the latest register of each clock. The top's `clk` arcs include the slices' own trees.
+The top balances three groups of registers by delay buffers at their roots: its own `clk` registers, the slices' registers and its `aclk` registers. The insertion delays below are the clock-tree-path arcs of the Liberty views, from the earliest to the latest clock pin of each clock, without derates. At SS the top's earliest `clk` pin is the clock pin of slice 5, which the model counts without the tree inside the slice, and its latest is a register of the first egress merge level.
 
 ========= ================== ================== ==================
 corner    top, `clk` (ps)    top, `aclk` (ps)   slice, `clk` (ps)
@@ -151,19 +151,19 @@ NAME is `joiner` or `joiner_slice`. Each Liberty view is written in an OpenROAD 
 
 A timing model gives each output the arc of its longest path only. A register outside the block that takes a joiner output therefore reads its hold slack late from the Liberty view (the plan, Cross-plane reduction joiner, section Floorplan, gives up to 220 ps at the slice's outputs), and its hold must be timed flat, with the netlist and SPEF.
 
-The views of the first revision's final databases were written with 2 threads. The GDS, netlist, SPEF and the slice's LEF and Liberty are copies, which take under a second.
+The views of the first revision's final databases were written twice with 2 threads, on a machine shared with other runs. The GDS, netlist, SPEF and the slice's LEF and Liberty are copies, which take under a second.
 
-========== =============================== ========== ==============
-level      view                            time       peak memory
-========== =============================== ========== ==============
-top        Liberty SS, with LEF            50 s       2.0 GB
-top        Liberty TT, with LEF            46 s       2.0 GB
-top        Liberty FF, with LEF            47 s       2.0 GB
-top        SDC `func`                      70 s       2.3 GB
-top        SDC `shift`                     81 s       2.2 GB
-slice      SDC `func`                      62 s       1.6 GB
-slice      SDC `shift`                     51 s       1.5 GB
-========== =============================== ========== ==============
+========== =============================== ============== ==============
+level      view                            time (2 runs)  peak memory
+========== =============================== ============== ==============
+top        Liberty SS, with LEF            50 s, 65 s     2.0 GB
+top        Liberty TT, with LEF            46 s, 63 s     2.0 GB
+top        Liberty FF, with LEF            47 s, 71 s     2.0 GB
+top        SDC `func`                      70 s, 82 s     2.3 GB
+top        SDC `shift`                     81 s, 73 s     2.2 GB
+slice      SDC `func`                      62 s, 55 s     1.6 GB
+slice      SDC `shift`                     51 s, 46 s     1.5 GB
+========== =============================== ============== ==============
 
 The top has 72,210 placed cells and the eight slice instances. The make variables below point the target at other databases, so that the second revision writes its views with it.
 
