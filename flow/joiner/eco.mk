@@ -21,6 +21,10 @@ export ECO_HOLD_SETUP_MARGIN = 20
 # of one tree get a buffer of their own on the tree's first buffer
 export ECO_TREE_SLACK = 20
 export ECO_TREE_BUFFER = BUFx4_ASAP7_75t_L
+# repeaters on paths from input ports into the slices under this setup slack in
+# ps become this buffer
+export ECO_PORT_SLACK = 30
+export ECO_PORT_BUFFER = BUFx12f_ASAP7_75t_SL
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_BOTTOM_LAYER = $(MIN_ROUTING_LAYER)
 export ECO_TOP_LAYER = $(MAX_ROUTING_LAYER)

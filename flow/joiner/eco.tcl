@@ -290,7 +290,39 @@ dict for {load_name item} $tree_moves {
   utl::info FLW 1029 "$load_name: setup [format %.1f $slack] ps, [format %.1f $gain] ps after [get_full_name $root], moved to $name at [format %.1f $distance] um"
   incr tree_count
 }
-utl::info FLW 1039 "$tree_count loads moved to the first buffer of their tree"
+utl::info FLW 1044 "$tree_count loads moved to the first buffer of their tree"
+
+# A path from an input port into a slice reads up to 21 ps worse across the
+# hierarchy than with the slice's view: scan_in[30] into slice 7, over 700 um
+# of BUFx3 repeaters, read +1.1 ps at the top's sign-off and -20.0 ps in flat
+# timing (run 22, SS). The repeaters on such paths under ECO_PORT_SLACK are
+# made stronger. The list is read whole before any cell changes.
+set port_repeaters [dict create]
+set slice_inputs [get_pins -quiet -of_objects [get_cells -filter "ref_name == joiner_slice" *] -filter "direction == input"]
+foreach path [find_timing_paths -path_delay max -from [all_inputs] -to $slice_inputs -slack_max $::env(ECO_PORT_SLACK) \
+    -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {[string match BUFx* [get_property $inst ref_name]] && ![string match *hold* $name]} {
+      dict set port_repeaters $name [list [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+    }
+  }
+}
+foreach name [dict keys $port_repeaters] {
+  lassign [dict get $port_repeaters $name] port slack
+  set inst [get_cells $name]
+  set old_master [get_property $inst ref_name]
+  if {$old_master ne $::env(ECO_PORT_BUFFER)} {
+    replace_cell $inst [lindex [get_lib_cells */$::env(ECO_PORT_BUFFER)] 0]
+    utl::info FLW 1046 "$name on the path from $port ([format %.1f $slack] ps): $old_master to $::env(ECO_PORT_BUFFER)"
+  }
+}
+utl::info FLW 1047 "[dict size $port_repeaters] repeaters on paths from input ports into the slices"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin 5 -skip_pin_swap -max_buffer_percent 1 -verbose
@@ -377,6 +409,16 @@ proc flat_chain_cells {fast_need slow_need} {
   return [concat [lrepeat $slow_count $slow_cell] [lrepeat $fine_count $fine_cell]]
 }
 
+# least delay of a chain at one corner
+proc flat_chain_least {cells corner} {
+  set least [expr {$corner eq "fast" ? $::flat_least_fast : $::flat_least_slow}]
+  set delay 0.0
+  foreach cell $cells {
+    set delay [expr {$delay + [dict get $least $cell]}]
+  }
+  return $delay
+}
+
 proc flat_chain_delay {cells} {
   set delay 0.0
   foreach cell $cells {
@@ -408,13 +450,16 @@ foreach item $carried {
   }
   set needed [expr {[flat_chain_delay $cells] + $flat_setup_margin}]
   set site ""
+  set site_setup [dict create]
   foreach candidate [lrange $fields 3 end] {
     lassign [split $candidate " "] name setup_slack
     if {$setup_slack >= $needed && [llength [get_pins -quiet $name]] == 1} {
       set site $name
+      dict set site_setup $name $setup_slack
       break
     }
   }
+
   # no common site: a chain on each branch, if every branch takes one
   set sites $site
   if {$site eq ""} {
@@ -429,6 +474,7 @@ foreach item $carried {
     set sites {}
     foreach branch $branches {
       lappend sites [lindex $branch 0]
+      dict set site_setup {*}$branch
     }
   }
   if {![llength $sites]} {
@@ -436,24 +482,41 @@ foreach item $carried {
     incr flat_left
     continue
   }
-  # a pin that an earlier endpoint's chain already delays takes no second one
+
+  # A pin that an earlier endpoint's chain already delays gets only the cells
+  # that this endpoint needs beyond that chain. In run 22 the branch pin of
+  # g_level1[3]'s spare_data[226] kept an earlier chain of two BUFx2, where it
+  # needed four cells, and missed hold by 0.2 ps at FF.
   foreach chain_site $sites {
+    set chain_cells $cells
     if {[dict exists $flat_chained $chain_site]} {
-      utl::info FLW 1027 "$endpoint: $chain_site already has a chain"
-      continue
+      set earlier [dict get $flat_chained $chain_site]
+      set chain_cells [flat_chain_cells [expr {$flat_target - $fast_slack - [flat_chain_least $earlier fast]}] \
+        [expr {$flat_target - $slow_slack - [flat_chain_least $earlier slow]}]]
+      if {![llength $chain_cells]} {
+        utl::info FLW 1027 "$endpoint: $chain_site already has a chain of [llength $earlier] cells"
+        continue
+      }
+      set total [expr {[flat_chain_delay [concat $earlier $chain_cells]] + $flat_setup_margin}]
+      if {[dict get $site_setup $chain_site] < $total} {
+        utl::warn FLW 1045 "$endpoint: $chain_site has a chain of [llength $earlier] cells, and its setup slack takes no more"
+        incr flat_left
+        continue
+      }
+      utl::info FLW 1043 "$endpoint: $chain_site has a chain of [llength $earlier] cells and gets [llength $chain_cells] more"
     }
-    dict set flat_chained $chain_site 1
+    dict lappend flat_chained $chain_site {*}$chain_cells
     set pin [get_pins $chain_site]
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set step 0
-    foreach cell $cells {
+    foreach cell $chain_cells {
       insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $cell -location $location \
         -buffer_name eco_flat_hold_${flat_chains}_$step -net_name eco_flat_hold_${flat_chains}_${step}_net
       incr step
     }
     incr flat_chains
-    incr flat_cells [llength $cells]
+    incr flat_cells [llength $chain_cells]
   }
   if {$site ne ""} {
     utl::info FLW 1020 "$endpoint: hold $fast_slack ps at FF, $slow_slack ps at SS across the hierarchy, [llength $cells] cells at $site"
