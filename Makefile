@@ -183,7 +183,7 @@ eco_flat_run = FLAT_HOLD_TARGET=$(ECO_FLAT_HOLD_WINDOW) FLAT_HOLD_PATHS=$(ECO_FL
 joiner-eco: joiner-route slice-final
 	$(call stage,joiner,eco) --after $(call stamp,joiner,route) $(call stamp,slice,final) \
 	  --input $(joiner_route) flow/joiner/eco.mk flow/joiner/eco.tcl flow/joiner/eco_flat_inputs.tcl \
-	    scripts/flat_load.tcl scripts/flat_holds.tcl \
+	    scripts/flat_load.tcl scripts/flat_shift_case.tcl scripts/flat_holds.tcl \
 	  --output $(eco_results)/5_route.odb \
 	  -- $(MAKE) --no-print-directory eco-run NUM_CORES=$(ECO_CORES)
 
