@@ -410,13 +410,20 @@ flat_libs = $(shell $(call orfs,slice) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LI
 FLAT_CORNER ?= slow
 FLAT_MODE ?= func
 
+# the four cases run side by side, one thread and about 5 GB each
 flat-timing: slice-final joiner-final
+	mkdir -p $(flat_dir)
 	status=0; \
+	jobs=""; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    $(MAKE) --no-print-directory flat-run FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(flat_dir)/$${mode}_$$corner || status=1; \
+	    $(MAKE) --no-print-directory flat-run FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(flat_dir)/$${mode}_$$corner \
+	      > $(flat_dir)/$${mode}_$$corner.out 2>&1 & \
+	    jobs="$$jobs $$!"; \
 	  done; \
 	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	cat $(flat_dir)/*_*.out; \
 	exit $$status
 
 flat-timing-case: slice-final joiner-final
@@ -552,7 +559,8 @@ handoff-case:
 # release: every level from the checkout to GDS, the sign-off command on each,
 # the views for integration, then the project's own checks on the final
 # databases; every step runs, and the target fails if any did. The slice's
-# sign-off runs beside the top's build, which needs none of its results.
+# sign-off runs beside the top's build, and the top's beside the checks, which
+# need none of its results.
 SIGNOFF_FLAGS ?=
 SLICE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff
@@ -563,11 +571,13 @@ signoff: slice-files slice-views
 	$(MAKE) --no-print-directory joiner-files || status=1; \
 	wait $$slice || status=1; \
 	cat $(build)/signoff_slice.log; \
-	signoff run signoff/joiner.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/joiner.toml $(SIGNOFF_FLAGS) > $(build)/signoff_joiner.log 2>&1 & joiner=$$!; \
 	for target in handoff handoff-case scan-check x-check x-check-cases target-checks target-cases flat-timing flat-timing-case \
 	    slice-check joiner-check check-floorplan-cases; do \
 	  $(MAKE) --no-print-directory $$target scan_stage=6_final target_stage=6_final || { echo "FAIL  $$target"; status=1; }; \
 	done; \
+	wait $$joiner || status=1; \
+	cat $(build)/signoff_joiner.log; \
 	exit $$status
 
 # checks of every landing
