@@ -173,7 +173,12 @@ ECO_FLAT_HOLD_WINDOW := 100
 # chain sites
 ECO_FLAT_HOLD_PATHS := 50
 eco_flat := $(build)/joiner/eco_flat
-eco_flat_run = FLAT_HOLD_TARGET=$(ECO_FLAT_HOLD_WINDOW) FLAT_HOLD_PATHS=$(ECO_FLAT_HOLD_PATHS) FLAT_MODE=func FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
+eco_flat_reference = FLAT_MODE=func FLAT_LIBS="$(call flat_libs,$(2))" FLAT_VIEW=$(views)/joiner_slice_$(1).lib \
+  FLAT_TOP_ODB=$(call results,joiner)/5_route.odb FLAT_TOP_SPEF=$(eco_flat)/5_route.spef \
+  FLAT_SDC=$(CURDIR)/constraints/joiner_func.sdc FLAT_REFERENCE=$(eco_flat)/reference_$(1) \
+  $(OPENROAD) -exit -no_init scripts/flat_reference.tcl > $(eco_flat)/reference_$(1).log 2>&1
+eco_flat_run = FLAT_REFERENCE=$(eco_flat)/reference_$(1) \
+  FLAT_HOLD_TARGET=$(ECO_FLAT_HOLD_WINDOW) FLAT_HOLD_PATHS=$(ECO_FLAT_HOLD_PATHS) FLAT_MODE=func FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(2))" \
   FLAT_SLICE_NETLIST=$(call results,slice)/6_final.v FLAT_SLICE_SPEF=$(call results,slice)/6_final.spef \
   FLAT_TOP_NETLIST=$(eco_flat)/5_route.v FLAT_TOP_SPEF=$(eco_flat)/5_route.spef \
   FLAT_SDC=$(CURDIR)/constraints/joiner_func.sdc FLAT_REPORT=$(eco_flat)/$(3) \
@@ -183,7 +188,7 @@ eco_flat_run = FLAT_HOLD_TARGET=$(ECO_FLAT_HOLD_WINDOW) FLAT_HOLD_PATHS=$(ECO_FL
 joiner-eco: joiner-route slice-final
 	$(call stage,joiner,eco) --after $(call stamp,joiner,route) $(call stamp,slice,final) \
 	  --input $(joiner_route) flow/joiner/eco.mk flow/joiner/eco.tcl flow/joiner/eco_flat_inputs.tcl \
-	    scripts/flat_load.tcl scripts/flat_shift_case.tcl scripts/flat_holds.tcl \
+	    scripts/flat_load.tcl scripts/flat_shift_case.tcl scripts/flat_reference.tcl scripts/flat_holds.tcl \
 	  --output $(eco_results)/5_route.odb \
 	  -- $(MAKE) --no-print-directory eco-run NUM_CORES=$(ECO_CORES)
 
@@ -193,6 +198,8 @@ eco-run:
 	mkdir -p $(eco_flat)
 	$(call orfs,joiner) SLICE_VIEWS=$(views) ECO_FLAT_DIR=$(eco_flat) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/joiner/eco_flat_inputs.tcl RUN_LOG_NAME_STEM=5_eco_flat_inputs
+	$(call eco_flat_reference,fast,FAST)
+	$(call eco_flat_reference,slow,SLOW)
 	$(call eco_flat_run,fast,FAST,holds_fast.tsv)
 	FLAT_HOLD_OTHER=$(eco_flat)/holds_fast.tsv $(call eco_flat_run,slow,SLOW,holds.tsv)
 	$(call orfs,joiner) SLICE_VIEWS=$(views) ECO_FLAT_HOLDS=$(eco_flat)/holds.tsv \

@@ -76,6 +76,11 @@ proc own_hold_slacks {item branches corner} {
   if {![llength $object]} {
     set object [get_ports -quiet $name]
   }
+  # an endpoint inside a slice (a path from an input port into it) is timed
+  # here at the slice's input pins
+  if {![llength $object] && [regexp {^(u_slice_[0-9]+)/} $name -> slice]} {
+    set object [get_pins -quiet $slice/* -filter "direction == input"]
+  }
   set throughs {}
   foreach branch $branches {
     lappend throughs [lindex $branch 0]
@@ -86,7 +91,7 @@ proc own_hold_slacks {item branches corner} {
   set slacks {}
   foreach through $throughs {
     set first [get_pins -quiet $through]
-    if {[llength $object] != 1 || [llength $first] != 1} {
+    if {![llength $object] || [llength $first] != 1} {
       utl::error FLW 1022 "$name of the hold list, or $through on its paths, is not in the top"
     }
     set paths [find_timing_paths -through $first -to $object -path_delay min -corner $corner]
