@@ -116,7 +116,7 @@ closed          newer             open, as for an empty slot, with no output
 
 A displaced or evicted row leaves with `host_missing` set for the planes that did not arrive, and raises the timeout status event. A displacement or an eviction carries the sequence number of the row that leaves and does not keep the slot open, so no beat takes the bypass from it. A displaced beat keeps its window entry, which is freed when the beat opens the slot on its second issue. A closed slot keeps its tag and final mask in the side macro, so a beat that arrives after its row has left is recognized and dropped.
 
-A beat folds into a row even when its plane bit is already set. The mask does not change, and the duplicate is added twice. The second revision drops such a beat.
+A beat folds into a row even when its plane bit is already set. The mask does not change, and the duplicate is added twice. In the second revision such a beat is a replay, and the table in Replay at the check stage replaces this one.
 
 Errors
 ~~~~~~
@@ -261,7 +261,176 @@ Scan is inserted on the placed database by the project's own script: plain flops
 Second revision
 ---------------
 
-The second revision drops a beat whose plane bit is already set in its slot's mask, including against beats in flight (the compare uses the mask that the bypass carries), turns its fold enable and write off, and raises a sticky status bit at the top. This revision reserves for it a free place on the slice's west edge for `sts_replay`, STATUS bit 4, and spare cells, which the flow places after global placement with their inputs tied low.
+The plane link can replay a beat that it has already sent. The second revision recognizes such a beat and drops it, so that no plane is folded into a row twice. A beat is a replay when its plane bit is already set in the mask of its own row, which is the row of its slot with the same tag. The mask is taken from whichever place holds the row when the beat is decided:
+
+* the side word of an open slot, after correction, or its copy when the tag and mask code has failed,
+* the operation in stage 4 from which the beat takes the bypass,
+* the side word of a closed slot, which keeps the tag and final mask of the row that left.
+
+A replay folds nothing and writes nothing. It causes no write-back and no output row, and it changes neither the slot's state and age nor its tag and mask. Its window entry and credit are freed as for a dropped beat, it is never counted as late, and it raises a one-cycle pulse on the new slice output `sts_replay`. The one exception is a row with an uncorrectable error, which keeps its first-revision outcome (see Replay and check errors).
+
+Cycles are counted as in Data path. "On edge n" names register edge n, and a pulse that rises on edge n is high from edge n to edge n+1. The figures are for `LANES` = 8. With `LANES` = 4 the bypass comes five cycles after its predecessor instead of four, and the rule is otherwise the same.
+
+Replay at the check stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check stage compares the beat's plane bit with the stored mask in the cycle in which it decides the operation. The plane bit matters only where the tags are equal. In the second revision the table below replaces the first revision's table (Operations at the check stage).
+
+=============== ============ ========== ============================================ ==========
+slot state      beat's tag   plane bit  operation                                    event
+=============== ============ ========== ============================================ ==========
+empty           any          any        open                                         none
+open            equal        clear      fold, and the row leaves when it completes   none
+open            equal        set        replay: drop                                 replay
+open            older        any        drop                                         late
+open            newer        any        displace                                     timeout
+closed          equal        set        replay: drop                                 replay
+closed          equal        clear      drop                                         late
+closed          older        any        drop                                         late
+closed          newer        any        open, with no output                         none
+(eviction)      none         none       evict                                        timeout
+=============== ============ ========== ============================================ ==========
+
+A replay found at the check stage is a drop. It does not enter stage 1, and its window entry is freed on the edge on which it leaves the check stage. Like every drop it holds in the check stage while a bypass takes stage 1 and while the pipeline holds, so at most one window entry is freed and at most one replay is decided in a slice in any cycle. A beat of the same slot waiting behind the replay reads the row itself once the replay has left the check stage.
+
+Replay at the bypass
+~~~~~~~~~~~~~~~~~~~~
+
+A beat that takes the bypass is not read and does not pass the check stage. Its plane bit is compared with the mask that the operation in stage 4 carries, which is the row's mask after that operation. When the bit is set, the beat still enters stage 1 by the bypass, exactly four cycles after the operation ahead of it, because the bypass has already taken stage 1 for that cycle. It enters with its fold enable off, so its beat operand is -0.0 and its sum is the row unchanged. It takes the sequence number and the mask of the operation in stage 4 unchanged, and it keeps the slot open, because that operation kept it open and its mask cannot be full. When it leaves stage 4 its write enable is off: it writes neither the macros nor the slot table, and it pushes no row. Its window entry is freed as it enters stage 1, as for any bypass.
+
+A beat of the same row that follows the replay by the bypass, four cycles after it, takes the replay's sum and mask, which are the row and mask written by the operation before the replay. A fold adds its own plane to that row, so every plane value is folded exactly once, and another replay is treated by the same rule. A beat that misses that bypass reads the row after the replay has left stage 4, and finds the same row in the macros, because the replay wrote nothing.
+
+Where a replay meets its first copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first copy F and the replay R come from one plane port, so R always enters the slice's window after F, and beats of one slot leave the window in the order in which they entered it. R is therefore decided after F's operation, and never on the same edge as another operation of its slot. In the table, S is the edge on which F's operation enters stage 1, or leaves the check stage as a drop, and W is the edge on which R enters the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - where F is when R enters the window
+     - outcome for R
+   * - in the window, ahead of R (both waiting)
+     - R waits behind F and is decided by what F's operation does, as in the rows below.
+   * - read stage, check stage or stages 1 to 4, and F's operation keeps the slot open
+     - R takes the bypass on edge S + 4 when W <= S + 3, and is a replay at the bypass.
+   * - read stage, check stage or stages 1 to 4, and F's operation completes the row or leaves it with `host_error`
+     - R reads after F's write-back on edge S + 4, finds the slot closed with its plane bit set in the final mask, and is dropped at the check stage as a replay on edge S + 7.
+   * - written back, slot open (W >= S + 4)
+     - R reads the row, finds its plane bit in the mask from the side word, and is dropped as a replay.
+   * - row complete, in the output buffer or already sent
+     - R finds the slot closed with its tag and the full final mask, and is dropped as a replay, not as late.
+   * - row evicted after F was folded
+     - R finds the slot closed with its tag and its plane bit set in the partial mask, and is dropped as a replay.
+   * - F itself dropped as late
+     - R is dropped as late as well, because its tag is older or its plane bit is clear in the closed mask.
+   * - row displaced by a newer chunk
+     - R is dropped as late (see Replay against eviction and displacement).
+
+Without contention, with F accepted at the plane port on edge 0 and R on edge d, the outcomes fall on the edges below. F is decided on edge 5 in every case (S = 5, W = 2 + d).
+
+============= ====================================================== ======================================================
+d             F keeps the slot open                                  F completes the row or leaves it with `host_error`
+============= ====================================================== ======================================================
+1 to 6        replay at the bypass, R enters stage 1 on edge 9,      replay at the check stage, R reads in the cycle after
+              `sts_replay` rises on edge 9                           edge 9 and is dropped on edge 12, `sts_replay` rises
+                                                                     on edge 12
+7 or more     replay at the check stage, dropped on edge d + 5,      replay at the check stage, dropped on edge d + 5,
+              `sts_replay` rises on edge d + 5                       `sts_replay` rises on edge d + 5
+============= ====================================================== ======================================================
+
+A third beat of the row, of another plane, that enters the window on edge 12 or earlier behind a replay that entered stage 1 on edge 9, takes the bypass from the replay on edge 13 with F's sum and mask, and leaves stage 4 on edge 17. These are the edges on which the first revision would have sent it behind a folded duplicate, so a replay at the bypass delays no other beat. A beat behind a replay dropped at the check stage reads the row itself, and can enter stage 1 one cycle earlier than behind the first revision's folded duplicate.
+
+Beats that are not replays keep their first-revision outcome:
+
+* A beat with an older tag than the stored one is dropped as late, whatever its plane bit.
+* A beat with a newer tag starts a new chunk. It displaces an open row or opens a closed slot, and it is never a replay, because the new row's mask starts from its own plane. The bypass compares the whole sequence number, so a beat of a new chunk never takes the bypass from an operation of the old one. Under the port contract every slot receives a beat at least once in every 256 of its chunks, so a new chunk never carries the stored tag.
+* After a `rst_n` reset every slot is empty, so a replay of a row from before the reset opens a new row, as in the first revision.
+
+Replay and check errors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The replay compare takes the mask after correction. Where the tag and mask code has failed, the copy in the side word supplies the mask, as it supplies the tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - error found by the read
+     - outcome when the beat's tag is equal and its plane bit is set
+   * - one-bit error in a data word (open slot)
+     - replay: drop, with the corrected event
+   * - one-bit error in the tag and mask (open or closed slot)
+     - replay: drop, with the corrected event
+   * - two-bit error in a data word (open slot)
+     - first-revision outcome: the beat is folded, the row leaves at once with `host_error` and the slot is closed, with the uncorrected event and the replay event
+   * - two-bit error in the tag and mask (open slot)
+     - first-revision outcome as above, judged from the copy, with the uncorrected event and the replay event
+   * - two-bit error in the tag and mask (closed slot)
+     - replay: drop, judged from the copy, with the uncorrected event (a clear bit in the copy makes the beat late)
+
+An open row with an uncorrectable error leaves at once with `host_error` set, so the host discards it in any case. It keeps the first revision's fold, which spares a second drop term on the error path. The replay event is still raised for it, because the pulse comes straight from the plane-bit compare and suppressing it would take a gate for no gain. A replay dropped after a one-bit error writes nothing, so the error stays in the macro and is corrected, and counted, again at the slot's next read.
+
+Replay against hold
+~~~~~~~~~~~~~~~~~~~
+
+A replay is decided only on an edge on which the pipeline advances. A replay in the check stage holds there while the pipeline holds and is dropped on the first edge after the hold ends, and `sts_replay` rises once, on that edge. No bypass is selected for a cycle in which the pipeline holds, and the operation in stage 4 keeps its mask while it holds, so a replay at the bypass enters stage 1 on the first edge after the hold on which the bypass is allowed, four advancing edges after the operation ahead of it. While the pipeline holds, the replay keeps its window entry and its credit is withheld, as for every beat. A replay pushes no row, so it never adds to the output buffer's occupancy or brings on the hold.
+
+Replay against eviction and displacement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A replay neither restarts the slot's age nor writes the slot, so it does not make the timeout scan pass the slot over. The eviction register decides the order of a replay and an eviction of its row.
+
+* When R is in the window or in flight as the scan offers the slot, the slot is not chosen. R is dropped as a replay against the open row, and the slot, still aged, is evicted at a later visit within the first revision's bound.
+* When R enters the window on or after the edge on which the eviction register takes the slot, the eviction issues first, because it has the read port's priority and R is marked busy by it. The row leaves partial without R, and R then reads the closed slot. R is a replay when F was folded before the eviction, and late when F had not arrived.
+
+A beat N of a newer chunk that displaces the row behaves as follows.
+
+* When R entered the window before N, R is decided first, against the open row, and is dropped as a replay. N then displaces the row with F's plane set in its mask.
+* When N entered the window before R, N displaces the row, keeps its window entry as the oldest beat of the slot, and opens the slot with its own tag before R can issue. R then meets the newer tag and is dropped as late, whatever its plane bit. A replay therefore never sees the closed slot of a displaced row.
+
+Status and identification
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`sts_replay` is driven by a flop on `clk` in the slice, reset by the slice's reset, and leaves the slice on the west edge at the place reserved for it. It rises for exactly one cycle for each replay, on the edge on which the replay is decided. For a replay found at the check stage this is the edge on which it leaves the check stage, one cycle after the check stage's decision, where `sts_late` would rise for a late beat. For a replay at the bypass it is the edge on which the beat enters stage 1. The check stage holds while a bypass takes stage 1, so the two never fall on one edge. Replays decided on consecutive edges keep `sts_replay` high for as many cycles. The credit for the replay's window entry is returned on the same edge as the pulse.
+
+At the top, the eight `sts_replay` outputs are combined by OR straight into one flop on `clk` beside the status registers, which is STATUS bit 4. Unlike bits 0 to 3 it passes neither the slice's port register nor the event total, and it has no counter.
+
+================ =============================================================================================
+item             second revision
+================ =============================================================================================
+STATUS bit 4     Set on the edge that ends any cycle in which some slice's `sts_replay` is high. Cleared by
+                 writing 1 to bit 4, which acts in exactly one `clk` cycle. Stays set when a pulse and the
+                 clearing write fall in the same `clk` cycle.
+STATUS bits 0-3  Unchanged. Their event reaches the register two cycles after the slice's pulse (slice port
+                 register, event total).
+ID               0x4A520002. Bits 31:16 hold 0x4A52 and bits 15:0 the revision, which is 1 in the first revision.
+================ =============================================================================================
+
+A reset of one domain alone acts on the new bit and pulse as follows.
+
+=========== ==============================================================================================================
+reset       `sts_replay` and STATUS bit 4
+=========== ==============================================================================================================
+`rst_n`     Bit 4 is cleared when the registers enter reset and stays 0 until they are released. The slices enter reset
+            up to two cycles later, and a pulse in those cycles is lost. `sts_replay` is low while a slice is in reset, and
+            every beat in the slice is discarded without a pulse. After the release bit 4 reads 0 until a new replay.
+`aresetn`   Bit 4 and `sts_replay` are unchanged, and replays keep setting the bit. A clearing write accepted before the
+            reset acts on the bit although its response is dropped.
+=========== ==============================================================================================================
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+Throughput, the latency of every beat that is not a replay (Latency and throughput), the fold order, the window, credit, hold and timeout rules, and the counters are those of the first revision. Every outcome in which no plane bit repeats within a row is the first revision's, at the ports and in the registers, except that ID reads 0x4A520002.
+
+Change and spare cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change sits in the check stage's mask compare, the fold enable and the write enable beside the side macro. At the check stage it takes the plane-bit select of the stored mask, the replay term, the fold gated off and the drop and late terms steered. At the bypass it takes the plane-bit select of the mask in stage 4 and the bypass's fold enable turned off for a replay. A replay at the bypass must reach stage 4 with its write enable off, and it is marked without a new flop. A bypass operation never carries the error flag, and no first-revision operation carries the error flag while it keeps its slot open, so the replay enters stage 1 with both set, and stage 4 gates its write enable and its slot-table update on that pair. The error flag goes only to the output buffer, which a replay never reaches. This comes to about 35 gates and one flop (`sts_replay`) per slice, and about 15 cells with one flop at the top (the OR of eight pulses, the sticky bit with its clear, the read of bit 4 and the new ID).
+
+The first revision reserves for the change a free place on the slice's west edge for `sts_replay`, STATUS bit 4, and spare cells, which the flow places after global placement with their inputs tied low.
 
 ========= ================================================= ====================================================
 level     spare cells                                       placed beside
