@@ -71,6 +71,7 @@ sts_corrected      out  1     pulse: an operation's read was corrected
 sts_uncorrected    out  1     pulse: an operation's read had an uncorrectable error
 sts_timeout        out  1     pulse: a row left partial by eviction or displacement
 sts_late           out  1     pulse: a beat was dropped as late
+sts_replay         out  1     pulse: a beat was found to be a replay (second revision only)
 scan_en            in   1     scan shift enable
 scan_in            in   4     scan chain inputs
 scan_out           out  4     scan chain outputs
@@ -86,11 +87,11 @@ The AXI4-Lite slave has a 12-bit address and 32-bit data. Address bits 1:0 are i
 ======= ================== ====== ========== =================================================================
 address name               access reset      fields
 ======= ================== ====== ========== =================================================================
-0x000   ID                 RO     0x4A520001 block identifier and revision
+0x000   ID                 RO     0x4A520001 [31:16] block identifier 0x4A52, [15:0] revision (1)
 0x004   CONTROL            RW     0x000000FF [7:0] issue enable of slice n (bit n)
 0x008   TIMEOUT            RW     0x00000038 [3:0] limit in ticks (0 disables), [5:4] scale
 0x00C   INJECT             RW     0x00000000 [0] one-bit data error, [1] two-bit data error, [2] one-bit tag error, [3] two-bit tag error, [15:8] slice n selected (bit n)
-0x010   STATUS             W1C    0x00000000 [0] corrected, [1] uncorrected, [2] timeout, [3] late, [4] replay (always 0 in this revision)
+0x010   STATUS             W1C    0x00000000 [0] corrected, [1] uncorrected, [2] timeout, [3] late, [4] replay (always 0 in the first revision)
 0x014   CORRECTED_COUNT    RO     0          corrected events of all slices
 0x018   UNCORRECTED_COUNT  RO     0          uncorrected events of all slices
 0x01C   TIMEOUT_COUNT      RO     0          rows that left partial
@@ -123,7 +124,7 @@ Where requests meet
 
 **Uncorrectable error.** The row leaves at once with `host_error` set and its slot is closed, as the plan gives. The sequence number and mask come from the copy when the tag and mask code itself failed.
 
-**Duplicate beat.** A beat whose plane bit is already set in an open row with its tag is folded in again, and the mask is unchanged.
+**Duplicate beat.** In the first revision, a beat whose plane bit is already set in an open row with its tag is folded in again, and the mask is unchanged. In the second revision it is a replay (see Replay against its first copy).
 
 **Status event against its clear.** When an event and a write of 1 to its STATUS bit reach the register in the same `clk` cycle, the bit stays set.
 
@@ -132,6 +133,47 @@ Where requests meet
 **Plane ports against reset.** `plane_ready` is low from one cycle after the pin register sees `rst_n` low until after the slices have left reset. Beats accepted before that are discarded by the reset.
 
 **Host stall.** While `host_ready` is low the egress fills, then the slices' output buffers, and then the slice pipelines hold. No row is lost or sent twice, and no slot ages while the stall lasts.
+
+The following entries hold for the second revision only.
+
+**Replay against its first copy.** A replay is a beat whose plane bit is already set in the mask of the row of its slot and tag, whether that row is open, in flight or closed. It adds nothing to any row: no row is sent for it, the row of its chunk leaves once with every plane outside `host_missing` folded exactly once, and `host_missing` is what it would be had the replay not been sent. It raises one `sts_replay` pulse and sets STATUS bit 4, and it changes no counter. Its window entry is freed, so `in_credit` pulses once for it. The edges are given in Second revision.
+
+**Replay against a closed slot.** After its row left complete, a replay is dropped as a replay, not as late. After its row was evicted, a beat of a plane that was folded before the eviction is a replay, and a beat of a plane that is set in `host_missing` of the evicted row is late, as in the first revision. After its row was displaced by a newer chunk, the beat is late whatever its plane, because the displacing beat has already opened the slot with the newer tag.
+
+**Replay against an eviction of its row.** A slot is not evicted while the replay is in the window or in flight, and the row then leaves partial at a later scan visit with the replay's plane clear in `host_missing`. A replay that reaches the window once the eviction has been chosen is decided after the evicted row has left, against the closed slot.
+
+**Replay against an uncorrectable error.** When the open row has an uncorrectable error, the replay is folded in as in the first revision, the row leaves at once with `host_error` set, and both the uncorrected event and the replay event are raised. In a closed slot whose tag and mask code has failed, the copy's mask decides between replay and late, and the uncorrected event is raised as in the first revision.
+
+**Replay against a host stall.** While a slice's pipeline holds, a replay waits in its window or check stage, and `sts_replay` rises once, after the hold ends. A replay sends no row, so it never adds to the stall.
+
+**Replay event against its clear.** STATUS bit 4 is set on the `clk` edge that ends a cycle in which any slice's `sts_replay` is high, and a write of 1 to bit 4 acts in exactly one `clk` cycle. When a pulse and that write fall in the same cycle, the bit stays set. A pulse in the cycle before the write is cleared by it, and a pulse in the cycle after sets the bit again.
+
+**Replay event against either reset.** `rst_n` alone clears STATUS bit 4 with the other registers, and the bit reads 0 after the release until a new replay. A pulse raised after the registers have entered reset and before the slices do is lost, and every beat in the slices is discarded without a pulse. A replay of a row sent before the reset finds its slot empty and opens a new row. `aresetn` alone leaves the bit, the pulses and the data path unchanged, and a clearing write accepted before it acts on the bit.
+
+Second revision
+---------------
+
+The second revision drops a replayed beat, as the plan gives (Cross-plane reduction joiner, section Second revision). Its ports and registers differ from the first revision only as follows.
+
+=============== ========================================================================================================
+item            second revision
+=============== ========================================================================================================
+slice port      `sts_replay` (out, 1): a one-cycle pulse for each replay, from a flop on `clk`, low while the slice is in
+                reset, on the west edge
+ID              0x4A520002 (revision 2)
+STATUS bit 4    replay: sticky, set by any slice's `sts_replay`, cleared by writing 1, reset by `rst_n` alone, no counter
+=============== ========================================================================================================
+
+For a replay R and its first copy F, both taken by the slice without contention, with F on edge 0 and R on edge k, `sts_replay` and the `in_credit` pulse for R rise on the edge below, and STATUS bit 4 reads 1 from the next edge on. F's own credit rises on edge 3. At the top, F accepted at the plane port on edge 0 and R on edge d are taken by the slice on edges 2 and d + 2.
+
+=========== =========================================== ================================================================
+k           F's operation keeps the row open            F's operation completes the row or leaves it with `out_error`
+=========== =========================================== ================================================================
+1 to 6      7 (R takes the bypass)                      10
+7 or more   k + 3                                       k + 3
+=========== =========================================== ================================================================
+
+A beat of another plane of the row that the slice takes on edge 10 or earlier, behind a replay that took the bypass on edge 7, leaves on the same edge as it would behind a folded duplicate in the first revision.
 
 Timing budgets at the ports
 ---------------------------
