@@ -61,12 +61,17 @@ class Counters:
     late: int = 0
     timeout: int = 0
     uncorrected: int = 0
+    replay: int = 0
 
 
 class Slice:
-    def __init__(self):
+    def __init__(self, revision=1):
+        self.revision = revision
         self.slots = [Slot() for _ in range(SLOTS)]
         self.counters = Counters()
+
+    def _replays(self, slot, order, plane):
+        return self.revision >= 2 and order == "equal" and bool(slot.mask >> plane & 1)
 
     def _open(self, slot, tag, plane, data):
         slot.state = OPEN
@@ -90,18 +95,26 @@ class Slice:
 
         order = compare_tags(tag, slot.tag)
 
+        replay = self._replays(slot, order, plane)
+
         if slot.state == CLOSED:
             if order == "newer":
                 self._open(slot, tag, plane, data)
                 return [], False
-            self.counters.late += 1
+            if replay:
+                self.counters.replay += 1
+            else:
+                self.counters.late += 1
             if uncorrectable:
                 self.counters.uncorrected += 1
             return [], False
 
+        # an open row with an uncorrectable error leaves as in the first revision, replay or not
         if uncorrectable:
             self.counters.uncorrected += 1
             if order == "equal":
+                if replay:
+                    self.counters.replay += 1
                 slot.data = fold_words(slot.data, data)
                 slot.mask |= 1 << plane
                 return [self._leave(slot, index, error=True)], False
@@ -109,6 +122,10 @@ class Slice:
                 self.counters.timeout += 1
                 return [self._leave(slot, index, error=True)], True
             self.counters.late += 1
+            return [], False
+
+        if replay:
+            self.counters.replay += 1
             return [], False
 
         if order == "equal":
