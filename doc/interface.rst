@@ -136,7 +136,7 @@ Where requests meet
 
 The following entries hold for the second revision only.
 
-**Replay against its first copy.** A replay is a beat whose plane bit is already set in the mask of the row of its slot and tag, whether that row is open, in flight or closed. It adds nothing to any row: no row is sent for it, the row of its chunk leaves once with every plane outside `host_missing` folded exactly once, and `host_missing` is what it would be had the replay not been sent. It raises one `sts_replay` pulse and sets STATUS bit 4, and it changes no counter. Its window entry is freed, so `in_credit` pulses once for it. The edges are given in Second revision.
+**Replay against its first copy.** A replay is a beat whose plane bit is already set in the mask of the row of its slot and tag, whether that row is open, in flight or closed. It adds nothing to any row: no row is sent for it, the row of its chunk leaves once with every plane outside `host_missing` folded exactly once, and `host_missing` is what it would be had the replay not been sent. It raises one `sts_replay` pulse and sets STATUS bit 4. No counter counts it, and LATE_COUNT is unchanged, although a check error found by its read is counted as for any read. Its window entry is freed, so `in_credit` pulses once for it. The edges are given in Second revision.
 
 **Replay against a closed slot.** After its row left complete, a replay is dropped as a replay, not as late. After its row was evicted, a beat of a plane that was folded before the eviction is a replay, and a beat of a plane that is set in `host_missing` of the evicted row is late, as in the first revision. After its row was displaced by a newer chunk, the beat is late whatever its plane, because the displacing beat has already opened the slot with the newer tag.
 
