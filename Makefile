@@ -476,3 +476,44 @@ early-slice: slice-place
 
 early-joiner: joiner-synth
 	signoff run signoff/joiner.toml --early $(call results,joiner)/1_2_yosys.v
+
+# second revision: a copy of the frozen rtl/, macros/ and tb/ with the patches
+# of eco/ applied; the sums make the copy again whenever a patch or a frozen
+# file changes, and a hunk that needs fuzz or does not apply stops the target
+.PHONY: eco-sources eco-sums eco-sources-case
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+eco_dir := $(build)/eco
+eco_patches = $(ECO_PATCHES)
+eco_inputs = $(eco_patches) $(sort $(wildcard rtl/* macros/* tb/*))
+
+eco-sources: $(eco_dir)/applied
+
+eco-sums:
+	mkdir -p $(eco_dir)
+	sha256sum $(eco_inputs) > $(eco_dir)/inputs.sha256.new
+	if cmp -s $(eco_dir)/inputs.sha256.new $(eco_dir)/inputs.sha256; then \
+	  rm $(eco_dir)/inputs.sha256.new; \
+	else \
+	  mv $(eco_dir)/inputs.sha256.new $(eco_dir)/inputs.sha256; \
+	fi
+
+$(eco_dir)/inputs.sha256: eco-sums
+	@true
+
+$(eco_dir)/applied: $(eco_dir)/inputs.sha256
+	rm -rf $(eco_dir)/rtl $(eco_dir)/macros $(eco_dir)/tb $@
+	cp -r rtl macros tb $(eco_dir)/
+	for patch in $(eco_patches); do \
+	  patch -d $(eco_dir) -p1 --fuzz=0 --batch --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	done
+	touch $@
+
+# a hunk whose context the frozen RTL lacks must stop the copy
+eco-sources-case:
+	mkdir -p $(build)/eco_case
+	if $(MAKE) --no-print-directory eco-sources BUILD=$(build)/eco_case \
+	    ECO_PATCHES="$(ECO_PATCHES) tests/cases/eco_stale_hunk.patch" > $(build)/eco_case/case.log 2>&1; then \
+	  cat $(build)/eco_case/case.log; echo "tests/cases/eco_stale_hunk.patch: applied, but it must fail"; exit 1; \
+	fi
+	grep "FAILED" $(build)/eco_case/case.log
+	test ! -e $(build)/eco_case/eco/applied
