@@ -113,3 +113,73 @@ Second reading
      - A status clear from the `aclk` domain lasted two `clk` cycles and could erase an event that arrived in the first.
      - The `clk` side acts on the rising edge of the write strobe, so each write lasts one `clk` cycle, and an event wins over its clear.
      - `registers`
+
+Second revision
+---------------
+
+The second revision (Cross-plane reduction joiner, Second revision, and the second-revision entries of Joiner interface) was reviewed in the same way, against the budget of the ECO. Edges are counted from the acceptance of the first copy F at the plane port, as in the plan's tables, and `LANES` is 8 unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R13
+     - serious
+     - A replay in slice 7 raises `sts_replay` on edge e, and STATUS bit 4 must take it on edge e + 1. The pulse leaves a flop beside the check stage, reaches the west pin, runs down the channel and west along the south strip past seven slices (about 690 um in the present outline, about 620 um in a row of 704 um), then passes the eight-input OR (three levels of two-input spares) and the sticky and reset gates in the west strip. That is at least 700 to 770 um of wire, or 840 to 920 ps at 1.2 ps/um repeated at SS. With about 60 ps from clock to output, 120 ps for five gate levels, 30 ps of setup, 35 ps of uncertainty and the 5% derate, the path needs about 1,140 to 1,220 ps against a period of 1,111 ps. The first revision gives the strip run alone a whole cycle. A star of eight wires also needs about 28 repeaters at one per 100 um, which cannot fit the top's 20 cells, because the plan's own count of about 15 cells already exceeds the 12 spare gates.
+     - Chain the OR along the south strip with one OR2 at the foot of each slice's channel, and cut it with flops. One spare flop, moved onto the clock leaf of slice 4's port register, takes slices 4 to 7, the other takes slices 0 to 3 beside the status registers, and a new flop on the status registers' leaf holds bit 4 and takes the OR of the two. Every segment stays under about 450 um, the top comes to about 19 cells, and bit 4 is set on the second edge after a pulse, as bits 0 to 3 are. The edges, the clear race and the reset window of the second revision are restated for that path.
+     - to be named
+   * - R14
+     - moderate
+     - Slot 3 of slice 0 is closed with tag 4 and mask 1111, and the completing write-back left a two-bit error in its tag and mask code (INJECT bit 3). The four beats of the next chunk of slot 3 (tag 5) arrive 10 cycles apart. Each reads the slot, the copy gives tag 4, and the beat opens the slot and keeps it open. The first revision's specification does not say that this operation leaves the error flag clear, and no first-revision output shows it, since a keep-open operation never reaches the output buffer. If the flag is set, stage 4 takes the pair (error, keep open) for a replay and writes nothing. All four beats are lost with their credits freed, the slot stays closed with the failed code, so it never times out, and every later chunk of slot 3 is lost the same way until `rst_n`.
+     - Clear the error flag at the check stage for every operation that keeps its slot open (one AND2), so the pair marks a replay by construction, and state this in the plan.
+     - to be named
+   * - R15
+     - moderate
+     - F (plane 0) opens slot 7, its replay R and a beat T of plane 1 are accepted on edges 1 and 2. R takes the bypass on edge 9 with the error flag and keep-open set, and T takes the bypass from R on edge 13 with R's sum, mask, sequence number and keep-open state. The plan gives T's error flag only through the first revision's statement that a bypass never carries it, which a first-revision bypass that copies stage 4's flag also meets. With such a bypass T is taken for a replay at stage 4 and writes nothing, so plane 1 is lost while its credit is freed, and the row later times out with plane 1 in `host_missing`.
+     - The bypass sets the error flag from its own replay compare alone, never from stage 4, and the plan says so.
+     - to be named
+   * - R16
+     - minor
+     - Slot 2 is open with tag 6 and planes 0 and 1, and its last write-back left a two-bit error in data word 0 (INJECT bit 1). A replay of plane 0 reads the slot, is folded, and the row leaves at once with `host_error` and plane 0 added twice. The requirements ask that a beat whose plane bit is set is dropped and its write suppressed. The host discards the row, so no wrong sum is used, but the testbench must carry an exception for the case.
+     - Drop the replay here too, by gating the uncorrectable-error override with the replay term (one or two spare gates). The row then leaves with `host_error` at the next read of its slot (fold, eviction or displacement), as the first revision gives.
+     - to be named
+   * - R17
+     - minor
+     - The port rule that a plane sends at most one beat of each row is unchanged, so a testbench written from the interface never sends a replay, and a replay breaks the contract. The rule also sets no limit on how late a replay may come. A replay of slot 5 with tag 0 that arrives after the slot has reached tag 300 differs by 212 modulo 512 and compares as newer. It displaces the open row of tag 300 as partial and opens a row of tag 0, and every remaining beat of tag 300 is then dropped as late.
+     - Allow a plane to resend a beat of a row in the port rules, and require a replay to reach the port while its tag is fewer than 256 chunks of its slot behind the newest tag sent to that slot, as the rule for new chunks does.
+     - to be named
+   * - R18
+     - minor
+     - Slot 5 is open with tag 1 and plane 0 only. F (plane 1, tag 2) is accepted on edge 0 and its replay R on edge 2. F displaces the row on edge 5, the displacement writes back on edge 9, F reads again and opens the slot on edge 12, and R takes the bypass on edge 16, with `sts_replay` and its credit on edge 16 (slice edge 14) and F's credit on edge 12 (slice edge 10). The tables give edge 9 for R and slice edge 3 for F's credit, state that F is decided on edge 5 in every case, and have no column for an F that displaces.
+     - Define S as the edge on which F's own beat enters stage 1 or is dropped, and add the displacing F to the tables (S = 12 without contention, R by the bypass on S + 4 when it waits behind F).
+     - to be named
+   * - R19
+     - minor
+     - F (plane 0) opens slot 4 from acceptance on edge 0, its replay R is accepted on edge 7 and dropped at the check stage on edge 12, and T (plane 1) is accepted on edge 13. T reads on edge 16, enters stage 1 on edge 18 and reaches the host register on edge 25, 12 cycles after acceptance. Behind the first revision's folded duplicate it took the bypass on edge 16 and left on edge 23 (16 - d with d = 6). A beat that enters the window two or three cycles after the drop enters stage 1 one or two cycles later than in the first revision, against What does not change, and the stated gain of one cycle holds only for a beat already waiting at the drop. The budget of 16 cycles is kept.
+     - State that a beat behind a replay dropped on edge X takes the read path and enters stage 1 on the later of X + 3 and W + 3, and limit the unchanged-latency claim to beats with no replay ahead of them.
+     - to be named
+   * - R20
+     - minor
+     - Slot 9 is open with planes 0, 1 and 2 and reaches its age limit. A scan visit finds the eviction register full and passes it over, and the next visit, 128 cycles later, finds a replay of plane 1 in the window and passes it over again, so the eviction comes a pass later than the two passes that the plan cites as the first revision's bound. If plane 3 arrives in that time it is folded and the row leaves complete, whereas without the replay it would have left with plane 3 in `host_missing`. The interface states that `host_missing` is what it would have been had the replay not been sent.
+     - Say that each visit that finds a replay in the window or in flight defers the eviction by one pass, and that `host_missing` lists the planes not folded, never the replay's own plane.
+     - to be named
+
+The following cases were worked through and found sound.
+
+* A replay at the bypass (F keeps the slot open, R accepted on edges 1 to 6) enters stage 1 on edge 9, and a third beat behind it takes the bypass on edge 13 with F's sum and mask and leaves stage 4 on edge 17. Adding -0.0 returns the row exactly, including +0.0, -0.0, subnormals and the quiet NaN, and the replay keeps the slot open because F's mask is not full.
+* A replay at the check stage after F completes the row (dropped on edge 12) or after F's write-back (dropped on edge d + 5) takes its read as the first revision's late beat does. The check stage holds while a bypass takes stage 1, so at most one pulse and one credit fall on an edge.
+* A second replay of the same plane, of one row, is caught by the same compare at the bypass and at the check stage.
+* While the pipeline holds, a replay waits in the window or check stage, raises one pulse after the hold and pushes no row.
+* An eviction chosen before or after the replay enters the window, and a displacement by a newer beat that entered the window before or after the replay, give the outcomes in the plan. A replay of a displaced row is late.
+* Only an identical 9-bit tag can make a replay, so an older tag stays late and a newer one opens or displaces as in the first revision. After `rst_n` every slot is empty and a replay opens a new row.
+* A one-bit error in a data word or in the tag and mask drops the replay with the corrected event and leaves the error to the next read. In a closed slot whose tag and mask code failed, the copy decides between replay and late.
+* `rst_n` alone clears STATUS bit 4 with the registers, the slices enter reset within two cycles and stay in reset at least four cycles after the registers leave it, so no pulse from before the reset reaches the bit after the release. `aresetn` alone leaves the bit and the data path as they are.
+* A pulse and a clearing write in the same `clk` cycle leave bit 4 set.
+* In scan shift the new flops are spare flops already on `clk` leaves and in the chains, and the mode has no capture.
+* With `LANES` = 4 the rule holds with the bypass five cycles after its predecessor, and the write suppression travels with both halves of the replay.
+* In the slice the change takes about 25 to 35 gates and one flop, within the 56 spare gates, the 200 cells and the one new west pin. The new ID changes two bits of the read data.
