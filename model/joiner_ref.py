@@ -95,26 +95,26 @@ class Slice:
 
         order = compare_tags(tag, slot.tag)
 
-        replay = self._replays(slot, order, plane)
+        # A replay leaves the slot as it is, even when its read found an
+        # uncorrectable error: an open row then leaves at its next read.
+        if self._replays(slot, order, plane):
+            self.counters.replay += 1
+            if uncorrectable:
+                self.counters.uncorrected += 1
+            return [], False
 
         if slot.state == CLOSED:
             if order == "newer":
                 self._open(slot, tag, plane, data)
                 return [], False
-            if replay:
-                self.counters.replay += 1
-            else:
-                self.counters.late += 1
+            self.counters.late += 1
             if uncorrectable:
                 self.counters.uncorrected += 1
             return [], False
 
-        # an open row with an uncorrectable error leaves as in the first revision, replay or not
         if uncorrectable:
             self.counters.uncorrected += 1
             if order == "equal":
-                if replay:
-                    self.counters.replay += 1
                 slot.data = fold_words(slot.data, data)
                 slot.mask |= 1 << plane
                 return [self._leave(slot, index, error=True)], False
@@ -122,10 +122,6 @@ class Slice:
                 self.counters.timeout += 1
                 return [self._leave(slot, index, error=True)], True
             self.counters.late += 1
-            return [], False
-
-        if replay:
-            self.counters.replay += 1
             return [], False
 
         if order == "equal":

@@ -143,8 +143,22 @@ def replay_with_uncorrectable_row():
     slice_ = ref.Slice(revision=2)
     slice_.run([(seq(7, 3), 0, beat_words(ONE))])
     rows, again = slice_.beat(seq(7, 3), 0, beat_words(TWO), uncorrectable=True)
-    return (len(rows) == 1 and rows[0].error and rows[0].missing == 0b1110 and rows[0].data == beat_words(0x40400000)
-            and not again and slice_.counters.replay == 1 and slice_.counters.uncorrected == 1)
+    slot = slice_.slots[3]
+    kept = (rows == [] and not again and slot.state == ref.OPEN and slot.mask == 1 and slot.data == beat_words(ONE)
+            and slice_.counters.replay == 1 and slice_.counters.uncorrected == 1)
+    rows, again = slice_.beat(seq(7, 3), 1, beat_words(TWO), uncorrectable=True)
+    return (kept and len(rows) == 1 and rows[0].error and rows[0].missing == 0b1100
+            and rows[0].data == beat_words(0x40400000) and not again
+            and slice_.counters.replay == 1 and slice_.counters.uncorrected == 2 and slice_.counters.late == 0)
+
+
+def replay_with_uncorrectable_row_then_eviction():
+    slice_ = ref.Slice(revision=2)
+    slice_.run([(seq(7, 3), 0, beat_words(ONE)), (seq(7, 3), 2, beat_words(ONE))])
+    rows, _ = slice_.beat(seq(7, 3), 2, beat_words(TWO), uncorrectable=True)
+    rows += slice_.evict(3, uncorrectable=True)
+    return (len(rows) == 1 and rows[0].error and rows[0].missing == 0b1010 and rows[0].data == beat_words(TWO)
+            and slice_.counters.replay == 1 and slice_.counters.uncorrected == 2 and slice_.counters.timeout == 1)
 
 
 def replay_in_closed_slot_with_side_word_error():
@@ -155,6 +169,18 @@ def replay_in_closed_slot_with_side_word_error():
     slice_.beat(seq(2, 4), 3, beat_words(ONE), uncorrectable=True)
     counters = slice_.counters
     return counters.replay == 1 and counters.late == 1 and counters.uncorrected == 2
+
+
+def replay_bound_by_tag_range():
+    # a replay 256 tags behind its slot's newest tag is late, 257 behind it displaces
+    slice_ = ref.Slice(revision=2)
+    slice_.run([(seq(44, 5), 0, beat_words(ONE)), (seq(200, 5), 0, beat_words(ONE)), (seq(300, 5), 0, beat_words(ONE))])
+    rows = slice_.run([(seq(44, 5), 0, beat_words(TWO))])
+    within = rows == [] and slice_.counters.late == 1 and slice_.slots[5].tag == 300
+    slice_.run([(seq(43, 6), 0, beat_words(ONE)), (seq(200, 6), 0, beat_words(ONE)), (seq(300, 6), 0, beat_words(ONE))])
+    rows = slice_.run([(seq(43, 6), 0, beat_words(TWO))])
+    return (within and len(rows) == 1 and rows[0].seq == seq(300, 6) and rows[0].missing == 0b1110
+            and slice_.slots[6].tag == 43 and slice_.counters.replay == 0 and slice_.counters.late == 1)
 
 
 def older_tag_stays_late():
@@ -196,7 +222,8 @@ def random_replays_change_no_row():
 CASES = [complete_row, duplicate_folds_twice, late_after_completion, newer_tag_displaces, older_tag_is_late,
          tag_wraps, eviction_then_late, uncorrectable_leaves_at_once, fold_order_matters, random_rows_complete,
          replay_against_open_row, replay_after_completion, replay_after_eviction_by_plane_bit, new_chunk_in_reused_slot,
-         replay_then_third_beat, replay_with_uncorrectable_row, replay_in_closed_slot_with_side_word_error, older_tag_stays_late,
+         replay_then_third_beat, replay_with_uncorrectable_row, replay_with_uncorrectable_row_then_eviction,
+         replay_in_closed_slot_with_side_word_error, replay_bound_by_tag_range, older_tag_stays_late,
          first_revision_has_no_replay, random_replays_change_no_row]
 
 passed = failed = 0
