@@ -1,14 +1,15 @@
 --- a/rtl/joiner.sv
 +++ b/rtl/joiner.sv
-@@ -84,6 +84,7 @@
+@@ -84,6 +84,8 @@
    logic [7:0]                      sts_uncorrected;
    logic [7:0]                      sts_timeout;
    logic [7:0]                      sts_late;
 +  logic [7:0]                      sts_replay;
++  logic [7:0]                      replay_chain;
    logic [7:0]                      event_corrected;
    logic [7:0]                      event_uncorrected;
    logic [7:0]                      event_timeout;
-@@ -231,6 +232,7 @@
+@@ -231,6 +233,7 @@
      .sts_uncorrected   (sts_uncorrected[0]),
      .sts_timeout       (sts_timeout[0]),
      .sts_late          (sts_late[0]),
@@ -16,7 +17,7 @@
      .scan_en           (scan_en),
      .scan_in           (scan_in[3:0]),
      .scan_out          (scan_out[3:0])
-@@ -259,6 +261,7 @@
+@@ -259,6 +262,7 @@
      .sts_uncorrected   (sts_uncorrected[1]),
      .sts_timeout       (sts_timeout[1]),
      .sts_late          (sts_late[1]),
@@ -24,7 +25,7 @@
      .scan_en           (scan_en),
      .scan_in           (scan_in[7:4]),
      .scan_out          (scan_out[7:4])
-@@ -287,6 +290,7 @@
+@@ -287,6 +291,7 @@
      .sts_uncorrected   (sts_uncorrected[2]),
      .sts_timeout       (sts_timeout[2]),
      .sts_late          (sts_late[2]),
@@ -32,7 +33,7 @@
      .scan_en           (scan_en),
      .scan_in           (scan_in[11:8]),
      .scan_out          (scan_out[11:8])
-@@ -315,6 +319,7 @@
+@@ -315,6 +320,7 @@
      .sts_uncorrected   (sts_uncorrected[3]),
      .sts_timeout       (sts_timeout[3]),
      .sts_late          (sts_late[3]),
@@ -40,7 +41,7 @@
      .scan_en           (scan_en),
      .scan_in           (scan_in[15:12]),
      .scan_out          (scan_out[15:12])
-@@ -343,6 +348,7 @@
+@@ -343,6 +349,7 @@
      .sts_uncorrected   (sts_uncorrected[4]),
      .sts_timeout       (sts_timeout[4]),
      .sts_late          (sts_late[4]),
@@ -48,7 +49,7 @@
      .scan_en           (scan_en),
      .scan_in           (scan_in[19:16]),
      .scan_out          (scan_out[19:16])
-@@ -371,6 +377,7 @@
+@@ -371,6 +378,7 @@
      .sts_uncorrected   (sts_uncorrected[5]),
      .sts_timeout       (sts_timeout[5]),
      .sts_late          (sts_late[5]),
@@ -56,7 +57,7 @@
      .scan_en           (scan_en),
      .scan_in           (scan_in[23:20]),
      .scan_out          (scan_out[23:20])
-@@ -399,6 +406,7 @@
+@@ -399,6 +407,7 @@
      .sts_uncorrected   (sts_uncorrected[6]),
      .sts_timeout       (sts_timeout[6]),
      .sts_late          (sts_late[6]),
@@ -64,7 +65,7 @@
      .scan_en           (scan_en),
      .scan_in           (scan_in[27:24]),
      .scan_out          (scan_out[27:24])
-@@ -427,6 +435,7 @@
+@@ -427,6 +436,7 @@
      .sts_uncorrected   (sts_uncorrected[7]),
      .sts_timeout       (sts_timeout[7]),
      .sts_late          (sts_late[7]),
@@ -72,11 +73,27 @@
      .scan_en           (scan_en),
      .scan_in           (scan_in[31:28]),
      .scan_out          (scan_out[31:28])
-@@ -539,6 +548,7 @@
+@@ -526,6 +536,15 @@
+     .read_data         (read_data)
+   );
+ 
++  // The replay pulses are ORed in a chain from slice 7 to slice 0, with one
++  // gate at the foot of each channel. The gates repeat the wire along the
++  // south strip, so STATUS bit 4 takes a pulse in one cycle without a flop.
++  assign replay_chain[7] = sts_replay[7];
++
++  for (genvar slice = 0; slice < 7; slice++) begin : g_replay_chain
++    assign replay_chain[slice] = sts_replay[slice] || replay_chain[slice + 1];
++  end
++
+   joiner_registers u_registers (
+     .clk               (clk),
+     .rst_n             (core_rst_n),
+@@ -539,6 +558,7 @@
      .event_uncorrected (event_uncorrected),
      .event_timeout     (event_timeout),
      .event_late        (event_late),
-+    .event_replay      (sts_replay),
++    .event_replay      (replay_chain[0]),
      .slice_enable      (slice_enable),
      .timeout_limit     (timeout_limit),
      .timeout_scale     (timeout_scale),
@@ -126,7 +143,7 @@
    input  logic [7:0]  event_uncorrected,
    input  logic [7:0]  event_timeout,
    input  logic [7:0]  event_late,
-+  input  logic [7:0]  event_replay,
++  input  logic        event_replay,
  
    output logic [7:0]  slice_enable,
    output logic [3:0]  timeout_limit,
@@ -162,14 +179,14 @@
      end
    end
  
-+  // Replays are taken straight from the slices' pulses, without the port
-+  // register and the sum that the other events pass, because only the spare
-+  // cells beside these registers are free. No count is kept for them.
++  // Replays are taken straight from the slices' chained pulses, without the
++  // port register and the sum that the other events pass, so that the top
++  // needs no flop beyond this one. No count is kept for them.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      status_replay <= 1'b0;
 +    end else begin
-+      status_replay <= (status_replay && !status_clear[4]) || event_replay != 8'd0;
++      status_replay <= (status_replay && !status_clear[4]) || event_replay;
 +    end
 +  end
 +
