@@ -31,6 +31,13 @@ name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.650]
 
+# the replay pulse runs down the channel and along the OR chain of the south
+# strip to STATUS bit 4 in the same cycle, so the top's side takes 0.650 ns
+[[timing.port]]
+name = "sts_replay"
+modes = ["func"]
+output_ns = [0.0, 0.650]
+
 # layout of the second revision: [files] (synth, odb, gds) goes here once the
 # patched slice has a database
 
