@@ -267,7 +267,7 @@ The plane link can replay a beat that it has already sent. The second revision r
 * the operation in stage 4 from which the beat takes the bypass,
 * the side word of a closed slot, which keeps the tag and final mask of the row that left.
 
-A replay folds nothing and writes nothing. It causes no write-back and no output row, and it changes neither the slot's state and age nor its tag and mask. Its window entry and credit are freed as for a dropped beat, it is never counted as late, and it raises a one-cycle pulse on the new slice output `sts_replay`. The one exception is a row with an uncorrectable error, which keeps its first-revision outcome (see Replay and check errors).
+A replay folds nothing and writes nothing. It causes no write-back and no output row, and it changes neither the slot's state and age nor its tag and mask. Its window entry and credit are freed as for a dropped beat, it is never counted as late, and it raises a one-cycle pulse on the new slice output `sts_replay`. This holds also when the replay's read finds an uncorrectable error (see Replay and check errors).
 
 Cycles are counted as in Data path. "On edge n" names register edge n, and a pulse that rises on edge n is high from edge n to edge n+1. The figures are for `LANES` = 8. With `LANES` = 4 the bypass comes five cycles after its predecessor instead of four, and the rule is otherwise the same.
 
@@ -298,12 +298,14 @@ Replay at the bypass
 
 A beat that takes the bypass is not read and does not pass the check stage. Its plane bit is compared with the mask that the operation in stage 4 carries, which is the row's mask after that operation. When the bit is set, the beat still enters stage 1 by the bypass, exactly four cycles after the operation ahead of it, because the bypass has already taken stage 1 for that cycle. It enters with its fold enable off, so its beat operand is -0.0 and its sum is the row unchanged. It takes the sequence number and the mask of the operation in stage 4 unchanged, and it keeps the slot open, because that operation kept it open and its mask cannot be full. When it leaves stage 4 its write enable is off: it writes neither the macros nor the slot table, and it pushes no row. Its window entry is freed as it enters stage 1, as for any bypass.
 
+A bypass sets the error flag of its operation from its own replay compare alone and never copies the flag of the operation in stage 4. A beat that follows a replay by the bypass therefore carries the flag only when it is a replay itself.
+
 A beat of the same row that follows the replay by the bypass, four cycles after it, takes the replay's sum and mask, which are the row and mask written by the operation before the replay. A fold adds its own plane to that row, so every plane value is folded exactly once, and another replay is treated by the same rule. A beat that misses that bypass reads the row after the replay has left stage 4, and finds the same row in the macros, because the replay wrote nothing.
 
 Where a replay meets its first copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first copy F and the replay R come from one plane port, so R always enters the slice's window after F, and beats of one slot leave the window in the order in which they entered it. R is therefore decided after F's operation, and never on the same edge as another operation of its slot. In the table, S is the edge on which F's operation enters stage 1, or leaves the check stage as a drop, and W is the edge on which R enters the window.
+The first copy F and the replay R come from one plane port, so R always enters the slice's window after F, and beats of one slot leave the window in the order in which they entered it. R is therefore decided after F's operation, and never on the same edge as another operation of its slot. In the table, S is the edge on which F's own beat enters stage 1, or leaves the check stage as a drop, and W is the edge on which R enters the window. When F displaces an open row of an older chunk, S is the edge on which F, after the displacement, opens the slot and enters stage 1.
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +318,11 @@ The first copy F and the replay R come from one plane port, so R always enters t
    * - read stage, check stage or stages 1 to 4, and F's operation keeps the slot open
      - R takes the bypass on edge S + 4 when W <= S + 3, and is a replay at the bypass.
    * - read stage, check stage or stages 1 to 4, and F's operation completes the row or leaves it with `host_error`
-     - R reads after F's write-back on edge S + 4, finds the slot closed with its plane bit set in the final mask, and is dropped at the check stage as a replay on edge S + 7.
+     - R reads after F's write-back on edge S + 4, finds the slot closed with its plane bit set in the final mask, and is dropped at the check stage as a replay on the later of S + 7 and W + 3.
+   * - displacing an open row of an older chunk (F keeps its window entry)
+     - R waits behind F. F opens the slot with its own tag and keeps it open, and R is decided as in the second row, with S taken from F's entry into stage 1 after the displacement.
    * - written back, slot open (W >= S + 4)
-     - R reads the row, finds its plane bit in the mask from the side word, and is dropped as a replay.
+     - R reads the row, finds its plane bit in the mask from the side word, and is dropped as a replay on edge W + 3.
    * - row complete, in the output buffer or already sent
      - R finds the slot closed with its tag and the full final mask, and is dropped as a replay, not as late.
    * - row evicted after F was folded
@@ -328,19 +332,32 @@ The first copy F and the replay R come from one plane port, so R always enters t
    * - row displaced by a newer chunk
      - R is dropped as late (see Replay against eviction and displacement).
 
-Without contention, with F accepted at the plane port on edge 0 and R on edge d, the outcomes fall on the edges below. F is decided on edge 5 in every case (S = 5, W = 2 + d).
+Without contention, with F accepted at the plane port on edge 0 and R on edge d, the outcomes fall on the edges below (W = d + 2). S is 5 when F's first read decides it. When F displaces an open row of an older chunk, the displacement enters stage 1 on edge 5 and writes back on edge 9, and F reads again and enters stage 1 on edge 12, so S is 12. `sts_replay` rises on the edge given for R.
 
-============= ====================================================== ======================================================
-d             F keeps the slot open                                  F completes the row or leaves it with `host_error`
-============= ====================================================== ======================================================
-1 to 6        replay at the bypass, R enters stage 1 on edge 9,      replay at the check stage, R reads in the cycle after
-              `sts_replay` rises on edge 9                           edge 9 and is dropped on edge 12, `sts_replay` rises
-                                                                     on edge 12
-7 or more     replay at the check stage, dropped on edge d + 5,      replay at the check stage, dropped on edge d + 5,
-              `sts_replay` rises on edge d + 5                       `sts_replay` rises on edge d + 5
-============= ====================================================== ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 29 29
 
-A third beat of the row, of another plane, that enters the window on edge 12 or earlier behind a replay that entered stage 1 on edge 9, takes the bypass from the replay on edge 13 with F's sum and mask, and leaves stage 4 on edge 17. These are the edges on which the first revision would have sent it behind a folded duplicate, so a replay at the bypass delays no other beat. A beat behind a replay dropped at the check stage reads the row itself, and can enter stage 1 one cycle earlier than behind the first revision's folded duplicate.
+   * - F's operation
+     - S
+     - R at the bypass
+     - R at the check stage
+   * - opens or folds, and keeps the slot open
+     - 5
+     - d = 1 to 6, enters stage 1 on edge 9
+     - d >= 7, dropped on edge d + 5
+   * - completes the row or leaves it with `host_error`
+     - 5
+     - never
+     - dropped on edge 12 for d <= 7 and on edge d + 5 from then on
+   * - displaces an open row of an older chunk, then opens the slot
+     - 12
+     - d = 1 to 13, enters stage 1 on edge 16
+     - d >= 14, dropped on edge d + 5
+
+A third beat T of the row, of another plane, that enters the window on edge 12 or earlier behind a replay that entered stage 1 on edge 9, takes the bypass from the replay on edge 13 with F's sum and mask, and leaves stage 4 on edge 17. These are the edges on which the first revision would have sent it behind a folded duplicate, so a replay at the bypass delays no other beat.
+
+Behind a replay dropped at the check stage on edge X, T takes the read path and enters stage 1 on the later of X + 3 and W_T + 3, where W_T is the edge on which T enters the window. Behind the first revision's folded duplicate it took the bypass four cycles after the duplicate entered stage 1. A beat already waiting at the drop therefore enters stage 1 up to one cycle earlier than in the first revision, and a beat that enters the window two or three cycles after the drop enters it one or two cycles later. For example, with F accepted on edge 0 and R on edge 7, R is dropped on edge 12, and T accepted on edge 13 reads on edge 16, enters stage 1 on edge 18 and reaches the host register on edge 25, 12 cycles after acceptance, where the first revision gave edge 23. When R itself met no contention, T takes at most 14 cycles, within the budget of 16.
 
 Beats that are not replays keep their first-revision outcome:
 
@@ -351,7 +368,7 @@ Beats that are not replays keep their first-revision outcome:
 Replay and check errors
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The replay compare takes the mask after correction. Where the tag and mask code has failed, the copy in the side word supplies the mask, as it supplies the tag.
+The replay compare takes the mask after correction. Where the tag and mask code has failed, the copy in the side word supplies the mask, as it supplies the tag. A replay is dropped whatever its read finds, and the read raises the corrected or uncorrected event as any read does.
 
 .. list-table::
    :header-rows: 1
@@ -364,13 +381,13 @@ The replay compare takes the mask after correction. Where the tag and mask code 
    * - one-bit error in the tag and mask (open or closed slot)
      - replay: drop, with the corrected event
    * - two-bit error in a data word (open slot)
-     - first-revision outcome: the beat is folded, the row leaves at once with `host_error` and the slot is closed, with the uncorrected event and the replay event
+     - replay: drop, with the uncorrected event. The row stays open.
    * - two-bit error in the tag and mask (open slot)
-     - first-revision outcome as above, judged from the copy, with the uncorrected event and the replay event
+     - replay: drop, judged from the copy, with the uncorrected event. The row stays open.
    * - two-bit error in the tag and mask (closed slot)
      - replay: drop, judged from the copy, with the uncorrected event (a clear bit in the copy makes the beat late)
 
-An open row with an uncorrectable error leaves at once with `host_error` set, so the host discards it in any case. It keeps the first revision's fold, which spares a second drop term on the error path. The replay event is still raised for it, because the pulse comes straight from the plane-bit compare and suppressing it would take a gate for no gain. A replay dropped after a one-bit error writes nothing, so the error stays in the macro and is corrected, and counted, again at the slot's next read.
+A replay writes nothing, so the error stays in the macro. An open row with an uncorrectable error therefore leaves with `host_error` at the next operation that reads it (a fold of another plane, an eviction or a displacement), as in the first revision, and that read raises and counts the uncorrected event again. A one-bit error is likewise corrected and counted again at the slot's next read. The check stage keeps a replay out of stage 1 before the error override acts, so the drop needs no gate on the error path.
 
 Replay against hold
 ~~~~~~~~~~~~~~~~~~~
@@ -382,7 +399,7 @@ Replay against eviction and displacement
 
 A replay neither restarts the slot's age nor writes the slot, so it does not make the timeout scan pass the slot over. The eviction register decides the order of a replay and an eviction of its row.
 
-* When R is in the window or in flight as the scan offers the slot, the slot is not chosen. R is dropped as a replay against the open row, and the slot, still aged, is evicted at a later visit within the first revision's bound.
+* When R is in the window or in flight as the scan visits the slot, the slot is passed over. R is dropped as a replay against the open row, and the slot, still aged, is evicted at a later visit. Each visit that finds a replay in the window or in flight defers the eviction by one pass of the scan (128 cycles) beyond the first revision's two passes. A beat of a missing plane that arrives meanwhile is folded, so the row can leave with fewer planes missing than it would have without the replay. `host_missing` lists the planes not folded into the row, and never the replay's own plane, which F folded.
 * When R enters the window on or after the edge on which the eviction register takes the slot, the eviction issues first, because it has the read port's priority and R is marked busy by it. The row leaves partial without R, and R then reads the closed slot. R is a replay when F was folded before the eviction, and late when F had not arrived.
 
 A beat N of a newer chunk that displaces the row behaves as follows.
@@ -395,7 +412,24 @@ Status and identification
 
 `sts_replay` is driven by a flop on `clk` in the slice, reset by the slice's reset, and leaves the slice on the west edge at the place reserved for it. It rises for exactly one cycle for each replay, on the edge on which the replay is decided. For a replay found at the check stage this is the edge on which it leaves the check stage, one cycle after the check stage's decision, where `sts_late` would rise for a late beat. For a replay at the bypass it is the edge on which the beat enters stage 1. The check stage holds while a bypass takes stage 1, so the two never fall on one edge. Replays decided on consecutive edges keep `sts_replay` high for as many cycles. The credit for the replay's window entry is returned on the same edge as the pulse.
 
-At the top, the eight `sts_replay` outputs are combined by OR straight into one flop on `clk` beside the status registers, which is STATUS bit 4. Unlike bits 0 to 3 it passes neither the slice's port register nor the event total, and it has no counter.
+At the top, the eight `sts_replay` outputs are combined by a chain of seven OR2 gates along the south strip, from slice 7 to slice 0, with one gate at the foot of each slice's channel from slice 6 to slice 0. The gates also serve as the repeaters of the wire. The end of the chain sets one flop on `clk` beside the status registers, which is STATUS bit 4. Unlike bits 0 to 3 it passes neither the slice's port register nor the event total, and it has no counter.
+
+The path from slice 7 is the longest. Its estimate at SS is given below for the present outline (slice pitch about 98 um) and, in parentheses, for a row of 704 um (about 88 um), with 0.45 ps/um for a chain of gates at that spacing and 1.2 ps/um for the unrepeated wire in the channel.
+
+============================================================== ============ ==================
+segment                                                        length       delay (ps)
+============================================================== ============ ==================
+`sts_replay` flop, clock to output and wire to the west pin                 80
+channel of slice 7 down to the south strip                     150 um       180
+seven OR2 stages, foot of slice 6 to foot of slice 0           686 um       309 (277)
+foot of slice 0 to the status registers                        up to 100 um 45
+clear, set and reset gates ahead of the flop                   two levels   40
+sum, with the 5% derate                                                     687 (653)
+setup and uncertainty                                                       65
+required against the period of 1,111 ps                                     752 (718)
+============================================================== ============ ==================
+
+This leaves about 360 ps of slack. From the slice's pin the top's side takes about 600 ps with the derate, so `sts_replay` has an output budget of 0.650 ns in the slice's sign-off instead of the 0.450 ns of the other slice outputs. The figure of 0.45 ps/um is an estimate for two-input gates at this spacing. If the timing of the changed top misses on this path, one spare flop placed at the foot of slice 4 can cut the chain, at the cost of setting bit 4 one edge later for slices 4 to 7.
 
 ================ =============================================================================================
 item             second revision
@@ -423,12 +457,24 @@ reset       `sts_replay` and STATUS bit 4
 What does not change
 ~~~~~~~~~~~~~~~~~~~~
 
-Throughput, the latency of every beat that is not a replay (Latency and throughput), the fold order, the window, credit, hold and timeout rules, and the counters are those of the first revision. Every outcome in which no plane bit repeats within a row is the first revision's, at the ports and in the registers, except that ID reads 0x4A520002.
+Throughput, the latency of every beat with no replay ahead of it in its slot (Latency and throughput), the fold order, the window, credit, hold and timeout rules, and the counters are those of the first revision. Every outcome in which no plane bit repeats within a row is the first revision's, at the ports and in the registers, except that ID reads 0x4A520002.
 
 Change and spare cells
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The change sits in the check stage's mask compare, the fold enable and the write enable beside the side macro. At the check stage it takes the plane-bit select of the stored mask, the replay term, the fold gated off and the drop and late terms steered. At the bypass it takes the plane-bit select of the mask in stage 4 and the bypass's fold enable turned off for a replay. A replay at the bypass must reach stage 4 with its write enable off, and it is marked without a new flop. A bypass operation never carries the error flag, and no first-revision operation carries the error flag while it keeps its slot open, so the replay enters stage 1 with both set, and stage 4 gates its write enable and its slot-table update on that pair. The error flag goes only to the output buffer, which a replay never reaches. This comes to about 35 gates and one flop (`sts_replay`) per slice, and about 15 cells with one flop at the top (the OR of eight pulses, the sticky bit with its clear, the read of bit 4 and the new ID).
+The change sits in the check stage's mask compare, the fold enable and the write enable beside the side macro. At the check stage it takes the plane-bit select of the stored mask, the replay term, and the enter and late terms steered, so a replay frees its entry as a drop does and never enters stage 1. At the bypass it takes the plane-bit select of the mask in stage 4, and clears the beat select of stage 1 for a replay.
+
+A replay at the bypass must reach stage 4 with its write enable off, and it is marked without a new flop, by the error flag on an operation that does not leave the row. This pair marks only a replay at the bypass, for the following reasons.
+
+* The check stage sets the error flag only for an operation on an open slot whose read found an uncorrectable error, and every such operation that enters stage 1 (fold, displacement or eviction) leaves the row. An opening never meets an open slot, so a beat of a newer tag that opens a closed slot whose tag and mask code has failed carries no error flag.
+* A replay found at the check stage never enters stage 1.
+* A bypass sets the error flag from its own replay compare alone and never copies it from stage 4, and a replay at the bypass keeps the slot open, because the mask in stage 4 is not full.
+
+Stage 4 gates the macros' write enable and the slot-table update on the pair, and the error flag reaches only the output buffer, which a replay never reaches. The pair is exclusive without an added gate.
+
+The replay compare at the bypass lies on the beat select of stage 1: the bypass entry selects the plane, the plane selects a bit of the mask in stage 4, and that bit clears the eight entry selects ahead of the 256-bit operand select and its buffer tree. This adds about four gate levels (60 to 80 ps at SS) to a path whose slack in the first revision's database has not been read, in a slice whose worst setup slack at SS is a few tens of picoseconds. If the changed slice misses on this path, each window entry's registered plane can be compared with the mask in stage 4 in parallel, which leaves one AND2 in the select for about 30 more gates, still within the spares.
+
+A generic mapping to two-input gates gives 49 cells more than the first revision for the whole slice, one of them the flop of `sts_replay`, and about 32 gates by hand, within the 56 spare gates. At the top the change takes 14 cells in the same mapping (the seven OR2 of the chain, the flop, and six gates for set, clear, reset, the read of bit 4 and the ID's two bits), and at most 16 by hand, within the 20 of the budget. The seven OR2 are new cells on the south strip, and the cells in the west strip take one of the two spare flops and up to eight of the twelve spare gates.
 
 The first revision reserves for the change a free place on the slice's west edge for `sts_replay`, STATUS bit 4, and spare cells, which the flow places after global placement with their inputs tied low.
 
