@@ -37,7 +37,9 @@ scan_in         in   37    scan chain inputs
 scan_out        out  37    scan chain outputs
 =============== ==== ===== =========================================================================
 
-The chunk sequence number is `seq[15:0]`. `seq[6:0]` is the slot and `seq[15:7]` is the tag. Every beat of one row must carry the same sequence number and row, and a plane sends at most one beat of each row. Because tags are compared in serial-number order and a closed slot keeps its tag, every slot must receive a beat at least once in every 256 of its chunks (32,768 sequence numbers). Otherwise the next chunk of that slot compares as older and its beats are dropped as late.
+The chunk sequence number is `seq[15:0]`. `seq[6:0]` is the slot and `seq[15:7]` is the tag. Every beat of one row must carry the same sequence number and row. Because tags are compared in serial-number order and a closed slot keeps its tag, every slot must receive a beat at least once in every 256 of its chunks (32,768 sequence numbers). Otherwise the next chunk of that slot compares as older and its beats are dropped as late.
+
+In the first revision a plane sends at most one beat of each row. In the second revision a plane may send a beat of a row again (a replay), and the joiner drops it. A replay must reach its plane port while its tag is at most 256 behind the newest tag sent to its slot on any plane. A replay further behind compares as a newer chunk, displaces the open row of its slot as partial and opens a row of its own.
 
 Scan chain bits are assigned as follows: bits 4s to 4s+3 are the four chains of slice s, bits 32 to 35 are the top's `clk` chains and bit 36 is the top's `aclk` chain.
 
@@ -77,7 +79,7 @@ scan_in            in   4     scan chain inputs
 scan_out           out  4     scan chain outputs
 ================== ==== ===== ======================================================================
 
-A slice accepts a beat on every edge where `in_valid` is high. The sender must hold a credit for it: credits start at zero, the slice returns 8 pulses on `in_credit` after its reset ends, and one more for each window entry it frees. The pulse for a freed entry takes precedence, so the eight initial credits can take more than eight cycles. A status pulse is raised one cycle after the check stage decides the operation that causes it.
+A slice accepts a beat on every edge where `in_valid` is high. The sender must hold a credit for it: credits start at zero, the slice returns 8 pulses on `in_credit` after its reset ends, and one more for each window entry it frees. The pulse for a freed entry takes precedence, so the eight initial credits can take more than eight cycles. A status pulse is raised one cycle after the check stage decides the operation that causes it. `sts_replay` for a replay that takes the bypass rises on the edge on which the replay enters stage 1.
 
 Registers
 ---------
@@ -87,7 +89,7 @@ The AXI4-Lite slave has a 12-bit address and 32-bit data. Address bits 1:0 are i
 ======= ================== ====== ========== =================================================================
 address name               access reset      fields
 ======= ================== ====== ========== =================================================================
-0x000   ID                 RO     0x4A520001 [31:16] block identifier 0x4A52, [15:0] revision (1)
+0x000   ID                 RO     0x4A520001 [31:16] block identifier 0x4A52, [15:0] revision (1, and 2 in the second revision)
 0x004   CONTROL            RW     0x000000FF [7:0] issue enable of slice n (bit n)
 0x008   TIMEOUT            RW     0x00000038 [3:0] limit in ticks (0 disables), [5:4] scale
 0x00C   INJECT             RW     0x00000000 [0] one-bit data error, [1] two-bit data error, [2] one-bit tag error, [3] two-bit tag error, [15:8] slice n selected (bit n)
@@ -136,13 +138,13 @@ Where requests meet
 
 The following entries hold for the second revision only.
 
-**Replay against its first copy.** A replay is a beat whose plane bit is already set in the mask of the row of its slot and tag, whether that row is open, in flight or closed. It adds nothing to any row: no row is sent for it, the row of its chunk leaves once with every plane outside `host_missing` folded exactly once, and `host_missing` is what it would be had the replay not been sent. It raises one `sts_replay` pulse and sets STATUS bit 4. No counter counts it, and LATE_COUNT is unchanged, although a check error found by its read is counted as for any read. Its window entry is freed, so `in_credit` pulses once for it. The edges are given in Second revision.
+**Replay against its first copy.** A replay is a beat whose plane bit is already set in the mask of the row of its slot and tag, whether that row is open, in flight or closed. It adds nothing to any row: no row is sent for it, the row of its chunk leaves once with every plane outside `host_missing` folded exactly once, and `host_missing` lists the planes not folded into the row, never the replay's own plane. It raises one `sts_replay` pulse and sets STATUS bit 4. No counter counts it, and LATE_COUNT is unchanged, although a check error found by its read is counted as for any read. Its window entry is freed, so `in_credit` pulses once for it. The edges are given in Second revision.
 
 **Replay against a closed slot.** After its row left complete, a replay is dropped as a replay, not as late. After its row was evicted, a beat of a plane that was folded before the eviction is a replay, and a beat of a plane that is set in `host_missing` of the evicted row is late, as in the first revision. After its row was displaced by a newer chunk, the beat is late whatever its plane, because the displacing beat has already opened the slot with the newer tag.
 
-**Replay against an eviction of its row.** A slot is not evicted while the replay is in the window or in flight, and the row then leaves partial at a later scan visit with the replay's plane clear in `host_missing`. A replay that reaches the window once the eviction has been chosen is decided after the evicted row has left, against the closed slot.
+**Replay against an eviction of its row.** A slot is not evicted while the replay is in the window or in flight. Each scan visit that finds it there defers the eviction by one pass of the scan (128 cycles), and a beat of a missing plane that arrives meanwhile is folded. The row then leaves partial at a later visit with the replay's plane clear in `host_missing`. A replay that reaches the window once the eviction has been chosen is decided after the evicted row has left, against the closed slot.
 
-**Replay against an uncorrectable error.** When the open row has an uncorrectable error, the replay is folded in as in the first revision, the row leaves at once with `host_error` set, and both the uncorrected event and the replay event are raised. In a closed slot whose tag and mask code has failed, the copy's mask decides between replay and late, and the uncorrected event is raised as in the first revision.
+**Replay against an uncorrectable error.** When the open row has an uncorrectable error, the replay is dropped like any other, and its read raises the uncorrected event with the replay event. The row stays open and leaves with `host_error` set at the next operation that reads it (a beat of another plane, an eviction or a displacement), which raises and counts the uncorrected event again. In a closed slot whose tag and mask code has failed, the copy's mask decides between replay and late, and the uncorrected event is raised as in the first revision.
 
 **Replay against a host stall.** While a slice's pipeline holds, a replay waits in its window or check stage, and `sts_replay` rises once, after the hold ends. A replay sends no row, so it never adds to the stall.
 
@@ -164,16 +166,26 @@ ID              0x4A520002 (revision 2)
 STATUS bit 4    replay: sticky, set by any slice's `sts_replay`, cleared by writing 1, reset by `rst_n` alone, no counter
 =============== ========================================================================================================
 
-For a replay R and its first copy F, both taken by the slice without contention, with F on edge 0 and R on edge k, `sts_replay` and the `in_credit` pulse for R rise on the edge below, and STATUS bit 4 reads 1 from the next edge on. F's own credit rises on edge 3. At the top, F accepted at the plane port on edge 0 and R on edge d are taken by the slice on edges 2 and d + 2.
+For a replay R and its first copy F, both taken by the slice without contention, with F on edge 0 and R on edge k, `sts_replay` and the `in_credit` pulse for R rise on the edge below, and STATUS bit 4 reads 1 from the next edge on. At the top, F accepted at the plane port on edge 0 and R on edge d are taken by the slice on edges 2 and d + 2.
 
-=========== =========================================== ================================================================
-k           F's operation keeps the row open            F's operation completes the row or leaves it with `out_error`
-=========== =========================================== ================================================================
-1 to 6      7 (R takes the bypass)                      10
-7 or more   k + 3                                       k + 3
-=========== =========================================== ================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
 
-A beat of another plane of the row that the slice takes on edge 10 or earlier, behind a replay that took the bypass on edge 7, leaves on the same edge as it would behind a folded duplicate in the first revision.
+   * - F's operation
+     - F's credit
+     - R's pulse and credit
+   * - opens or folds, and keeps the row open
+     - 3
+     - 7 for k = 1 to 6 (R takes the bypass), k + 3 from k = 7 on
+   * - completes the row or leaves it with `out_error`
+     - 3
+     - 10 for k = 1 to 7, k + 3 from then on
+   * - displaces an open row of an older chunk, then opens the slot
+     - 10
+     - 14 for k = 1 to 13 (R takes the bypass), k + 3 from k = 14 on
+
+A beat of another plane of the row that the slice takes on edge 10 or earlier, behind a replay that took the bypass on edge 7, leaves on the same edge as it would behind a folded duplicate in the first revision. A beat taken on edge j behind a replay dropped at the check stage on edge x enters stage 1 on the later of x + 3 and j + 3. Taken two or three cycles after the drop, it therefore leaves one or two cycles later than behind a folded duplicate in the first revision.
 
 Timing budgets at the ports
 ---------------------------
