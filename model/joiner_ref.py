@@ -61,12 +61,17 @@ class Counters:
     late: int = 0
     timeout: int = 0
     uncorrected: int = 0
+    replay: int = 0
 
 
 class Slice:
-    def __init__(self):
+    def __init__(self, revision=1):
+        self.revision = revision
         self.slots = [Slot() for _ in range(SLOTS)]
         self.counters = Counters()
+
+    def _replays(self, slot, order, plane):
+        return self.revision >= 2 and order == "equal" and bool(slot.mask >> plane & 1)
 
     def _open(self, slot, tag, plane, data):
         slot.state = OPEN
@@ -89,6 +94,14 @@ class Slice:
             return [], False
 
         order = compare_tags(tag, slot.tag)
+
+        # A replay leaves the slot as it is, even when its read found an
+        # uncorrectable error: an open row then leaves at its next read.
+        if self._replays(slot, order, plane):
+            self.counters.replay += 1
+            if uncorrectable:
+                self.counters.uncorrected += 1
+            return [], False
 
         if slot.state == CLOSED:
             if order == "newer":
