@@ -556,6 +556,65 @@ handoff-case:
 	cat $(build)/handoff_case.log
 	grep -q "^FAIL  missing or empty .*/joiner_slice_typical.spef" $(build)/handoff_case.log
 
+# cells that the second revision's physical ECO adds, removes, resizes, moves
+# or takes from the spares, against the first revision's final database, within
+# the specification's limit for the level
+ECO_COUNT_LEVEL ?= slice
+ECO_COUNT_BEFORE ?= $(call results,$(ECO_COUNT_LEVEL))/6_final.odb
+ECO_COUNT_AFTER ?=
+ECO_COUNT_CASE_LEVEL ?= joiner
+eco_count_limit.slice := 200
+eco_count_limit.joiner := 20
+eco_count_dir := $(build)/eco_count
+eco_count_other.slice := joiner
+eco_count_other.joiner := slice
+
+.PHONY: eco-count eco-count-case
+eco-count:
+	@test -n "$(eco_count_limit.$(ECO_COUNT_LEVEL))" || { echo "FAIL  ECO_COUNT_LEVEL '$(ECO_COUNT_LEVEL)' is neither slice nor joiner"; exit 1; }
+	@test -n "$(ECO_COUNT_AFTER)" || { echo "FAIL  no ECO_COUNT_AFTER database given"; exit 1; }
+	ECO_COUNT_BEFORE=$(ECO_COUNT_BEFORE) ECO_COUNT_AFTER=$(ECO_COUNT_AFTER) ECO_COUNT_LIMIT=$(eco_count_limit.$(ECO_COUNT_LEVEL)) \
+	  $(OPENROAD) -no_splash -exit -no_init scripts/eco_count.tcl
+
+# the database against itself must pass with no cell, and one change of each
+# kind on the slice must be counted once; one cell over the limit moved by a
+# site, a truncated database, a missing one and the other level's must each fail
+eco-count-case:
+	mkdir -p $(eco_count_dir)
+	ODB_FILE=$(call results,slice)/6_final.odb CASE_ODB=$(eco_count_dir)/kinds.odb \
+	  $(OPENROAD) -no_splash -exit -no_init tests/cases/eco_count_kinds.tcl
+	$(MAKE) --no-print-directory eco-count ECO_COUNT_LEVEL=slice ECO_COUNT_BEFORE=$(call results,slice)/6_final.odb \
+	  ECO_COUNT_AFTER=$(eco_count_dir)/kinds.odb > $(eco_count_dir)/kinds.log 2>&1; status=$$?; \
+	cat $(eco_count_dir)/kinds.log; \
+	test $$status -eq 0 && grep -q "^$$(sed -n 's/^# expect: //p' tests/cases/eco_count_kinds.tcl)$$" $(eco_count_dir)/kinds.log \
+	  && grep -q "^pins added 1, removed 0, moved 1$$" $(eco_count_dir)/kinds.log \
+	  && grep -q "^filler and tap cells (not counted): added 1, removed 1, changed 0$$" $(eco_count_dir)/kinds.log \
+	  && grep -q "^PASS  eco cells 5 of at most 200$$" $(eco_count_dir)/kinds.log
+	$(eval case_from := $(call results,$(ECO_COUNT_CASE_LEVEL))/6_final.odb)
+	$(eval case_limit := $(eco_count_limit.$(ECO_COUNT_CASE_LEVEL)))
+	$(MAKE) --no-print-directory eco-count ECO_COUNT_LEVEL=$(ECO_COUNT_CASE_LEVEL) ECO_COUNT_BEFORE=$(case_from) \
+	  ECO_COUNT_AFTER=$(case_from) > $(eco_count_dir)/same.log 2>&1; status=$$?; \
+	cat $(eco_count_dir)/same.log; \
+	test $$status -eq 0 && grep -q "^PASS  eco cells 0 of at most $(case_limit)$$" $(eco_count_dir)/same.log
+	ODB_FILE=$(case_from) CASE_CELLS=$$(($(case_limit) + 1)) CASE_ODB=$(eco_count_dir)/moved.odb \
+	  $(OPENROAD) -no_splash -exit -no_init tests/cases/eco_count_moved.tcl
+	if $(MAKE) --no-print-directory eco-count ECO_COUNT_LEVEL=$(ECO_COUNT_CASE_LEVEL) ECO_COUNT_BEFORE=$(case_from) \
+	    ECO_COUNT_AFTER=$(eco_count_dir)/moved.odb > $(eco_count_dir)/moved.log 2>&1; then \
+	  cat $(eco_count_dir)/moved.log; echo "eco-count passed $$(($(case_limit) + 1)) moved cells"; exit 1; \
+	fi
+	cat $(eco_count_dir)/moved.log
+	grep -q "^$$(sed -n 's/^# expect: //p' tests/cases/eco_count_moved.tcl) $$(($(case_limit) + 1)) of at most $(case_limit)$$" \
+	  $(eco_count_dir)/moved.log
+	head -c 1000000 $(case_from) > $(eco_count_dir)/truncated.odb
+	for after in $(eco_count_dir)/truncated.odb $(eco_count_dir)/missing.odb \
+	    $(call results,$(eco_count_other.$(ECO_COUNT_CASE_LEVEL)))/6_final.odb; do \
+	  if $(MAKE) --no-print-directory eco-count ECO_COUNT_LEVEL=$(ECO_COUNT_CASE_LEVEL) ECO_COUNT_BEFORE=$(case_from) \
+	      ECO_COUNT_AFTER=$$after > $(eco_count_dir)/error.log 2>&1; then \
+	    cat $(eco_count_dir)/error.log; echo "eco-count passed $$after"; exit 1; \
+	  fi; \
+	  grep "^FAIL  eco count not run: " $(eco_count_dir)/error.log || { cat $(eco_count_dir)/error.log; exit 1; }; \
+	done
+
 # release: every level from the checkout to GDS, the sign-off command on each,
 # the views for integration, then the project's own checks on the final
 # databases; every step runs, and the target fails if any did. The slice's
