@@ -140,7 +140,7 @@ Not checked
 Own checks of the implementation
 --------------------------------
 
-Besides the testbench, the project checks what `signoff` does not measure with short scripts of its own. Each was seen to fail on a bad input, which is kept in tests/cases/ or named below. `make signoff` runs them all on the final databases, except the utilization and channel checks, which read the placed ones.
+Besides the testbench, the project checks what `signoff` does not measure with short scripts of its own. Each was seen to fail on a bad input, which is kept in tests/cases/ or named below. `make signoff` runs them all on the final databases, except the utilization and channel checks, which read the placed ones, and the ECO count, which compares the second revision's databases with the final ones.
 
 ========================================= ====================================================================== ==========================================
 command                                   what it checks                                                         bad input
@@ -162,4 +162,10 @@ command                                   what it checks                        
                                           both final netlists, the top linked through the slice's, each slice's  parasitics left out; `make
                                           parasitics at its instance path, no driver without parasitics, port    flat-timing-case`)
                                           delays counted from the top's own registers
+`make eco-count`                          cells that the second revision's ECO adds, removes, resizes or moves,  eco_count_moved.tcl (one cell more than
+                                          and spare cells whose connections it changes, by instance name against the limit moved by a site), and a
+                                          the first revision's final database: at most 200 per slice and 20 at   truncated, a missing and the other
+                                          the top. Filler and tap cells, pins and other rewired cells are        level's database. `make eco-count-case`
+                                          reported but not counted                                               also runs eco_count_kinds.tcl, one
+                                                                                                                 change of each kind
 ========================================= ====================================================================== ==========================================
