@@ -517,3 +517,13 @@ eco-sources-case:
 	fi
 	grep "FAILED" $(build)/eco_case/case.log
 	test ! -e $(build)/eco_case/eco/applied
+
+# the second revision's bench against the first revision's RTL must fail its runs
+.PHONY: eco-bench-case
+eco-bench-case: eco-sources
+	if signoff run tests/cases/joiner_eco_rtl_rev1.toml --only design,bench --out $(build)/eco_bench_case \
+	    > $(build)/eco_bench_case.log 2>&1; then \
+	  cat $(build)/eco_bench_case.log; echo "tests/cases/joiner_eco_rtl_rev1.toml: the bench passed the first revision's RTL"; exit 1; \
+	fi
+	grep "FAIL  bench" $(build)/eco_bench_case.log
+	grep "fail run/test=reuse" $(build)/eco_bench_case.log

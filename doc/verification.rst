@@ -137,6 +137,66 @@ Not checked
 * The read stage holding while a bypass takes stage 1 is driven in every slice (fold run), but a read stage that reloads instead of holding is caught only for its eviction flag during a hold of the slice (timeout run).
 * The first tick after a TIMEOUT write that lowers the scale is not bounded.
 
+Second revision
+---------------
+
+The second revision's testbench is the first revision's `joiner_tb` with the patch eco/tb.patch, which `make eco-sources` applies to the copy in build/eco/tb/. The define `JOINER_REVISION` selects the expectations. It is 2 in the patched copy, and 1 gives back the first revision's bench. Under revision 2 the ID must read 0x4A520002 after every power-up, STATUS may have bit 4 set, and the new parts below are added to four of the twelve runs, so the run list of design_eco.json and designs/slice_eco.json is the first revision's. No first-revision part of a run sends one plane of a row twice, so every first-revision run keeps its first-revision outcome, and all twelve pass unchanged on the patched design.
+
+A replay carries exactly the data of its first copy. The bench records its acceptance edge but adds nothing to its row, so a row must still leave once, with every plane outside `host_missing` folded exactly once, and a row for which only replays or late beats remain must not leave again. Each replay is expected either as a replay or as late. A replay raced against a newer beat of its slot is judged late when that beat was accepted first, and a race on one edge fails the run. LATE_COUNT must equal the first revision's count plus the replays judged late. There is no replay counter, so the replay events are checked in windows: STATUS bit 4 is cleared, one group of cases is sent, and the bit must then read 1 when the group holds a replay and 0 when it holds none. The window of a group with no replay covers all eight slices, so a stray `sts_replay` in any slice is seen. Replays are also checked in each slice alone, so that a slice whose `sts_replay` never rises is seen although the others raise theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - run
+     - what is driven (second revision only)
+     - what is checked
+   * - `+test=reuse`
+     - in all eight slices, quiet and again under random traffic in other slots: a replay 1 to 9, 12 and 20 cycles behind its first copy (read stage, check stage, adder as bypass predecessor with a third beat behind the replay, stored open row), the first copy waiting in the window behind a beat in flight and in a disabled window, replays of complete rows in the output buffer and of open rows while the pipeline holds, replays and missing beats against slots closed by the timeout, 32 replays racing their rows' eviction (16 before and 16 after the row left), replays 1 to 4 edges before and after a displacing beat, a newer chunk from a plane already folded (closed and open slot), older tags, the replay of a row whose slot a newer chunk holds, one replay in each slice alone
+     - every row once with each plane folded once, replay or late for each replay, LATE_COUNT, STATUS bit 4 set in each window with replays and clear in the windows without, the slice pipeline still holding under `host_ready` low while replays wait
+   * - `+test=ecc`
+     - one-bit tag error: replays against the open and the closed row; two-bit tag error: the replay of a folded plane and the late beat of a missing plane against the closed slot, and a replay against the broken open row
+     - CORRECTED_COUNT (5 per row) and UNCORRECTED_COUNT (3 and 2 per row), `host_error` and `host_missing`, STATUS bit 4; the doubled sum of the broken open row is not judged
+   * - `+test=registers`
+     - one replay: STATUS reads 0x10, a write of 0, a write without strobe and a clear of bits 3 to 0 leave it, a write of 0x10 clears it; the sweep of 17 offsets around a read and around a clear, with replays in place of late beats
+     - the bit is sticky and cleared by its own 1 alone, LATE_COUNT unchanged; the last offset that a read sees equals the first that survives the clear
+   * - `+test=reset`
+     - a replay before each reset alone in mid-traffic
+     - STATUS reads 0x18 before `rst_n` and 0 after it, 0x18 after `aresetn` alone; the write held through `rst_n` is accepted within one `aclk` cycle of the ports reopening; the held accesses act normally after both resets
+
+The second revision's parts add about half a second of simulation to the twelve runs (all runs 3.4 s in `signoff run signoff/joiner_eco.toml --only design,bench`). The throughput and latency goals hold on the patched design: `FIGURE egress_gbps` 230.4 and `FIGURE latency_cycles` 15.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - command
+     - result
+   * - `signoff run signoff/joiner_eco.toml --only lock,design,bench`
+     - design and bench pass, 12 runs, 230.4 Gb/s, 15 cycles
+   * - `signoff run signoff/slice_eco.toml --only lock,design,bench`
+     - design and bench pass, 12 runs
+   * - `signoff run signoff/joiner_eco.toml --only mutants`
+     - 29 of 30 caught, 20 of 20 in control logic (test=latency 23, contention 8, ages 7, reuse 3, ecc 3, fold 2, workload, timeout, reset 1 each); survivor: bit 46 of data word 2 of the decoder stuck at 0 (see Not checked)
+   * - `signoff run signoff/slice_eco.toml --only mutants`
+     - 30 of 30 caught, 19 of 20 in control logic; survivor: the initial credit count of `joiner_credit` ignoring a freed entry (see Not checked)
+
+The new checks were seen to fail on a bad design. tests/cases/joiner_eco_rtl_rev1.toml runs the second revision's bench against the first revision's RTL (`signoff run tests/cases/joiner_eco_rtl_rev1.toml --only design,bench`), and all twelve runs fail (`make eco-bench-case` requires it). Besides the ID, which every run reads, the reuse run fails with 246 errors, the first of them rows into which a replay was folded a second time. The ecc run fails on the folded replays, the three STATUS bit 4 windows and a LATE_COUNT of 298 against 282. The registers run fails on the replay bit and its sweep, and the reset run on STATUS bit 4 before and after each reset.
+
+Not checked in the second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bench counts replay events only through STATUS bit 4 in windows. Two pulses for one replay, or a pulse on the wrong edge, are not seen.
+* INJECT flips only tag bits, so a corrected error in the stored mask, where the replay compare takes its plane bit, is never driven.
+* The sum of an open row with an uncorrectable error, into which the replay is folded a second time, is not judged. Only `host_error` and `host_missing` are.
+* The edges of `sts_replay` and of the replay's credit given in the interface specification are not measured, because the bench sees the block at its ports. A lost credit would stop a slice after eight replays and fail the drain.
+* A clearing write of STATUS bit 4 accepted just before `aresetn`, whose response is dropped, is not driven.
+* The bench does not run the reference model. The expected outcomes of a replay against a broken open row, against a broken closed slot, after an eviction and against a displacement were played once through the model's `Slice(revision=2)` outside the bench, and agree.
+* No mutant of either draw lies in the replay logic, so the new checks are judged by the first revision's RTL above, not by mutants.
+
 Own checks of the implementation
 --------------------------------
 
