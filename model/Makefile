@@ -5,11 +5,22 @@ THREADS ?= 4
 TIME_LIMIT ?= 300
 BUILD ?= ../build/model
 
-MODELS := joiner_messages joiner_pipeline
+MODELS := joiner_messages joiner_pipeline joiner_messages_replay joiner_pipeline_replay
+
+# second revision, cut down to run within the time limit
+joiner_messages_replay.source := joiner_messages
+joiner_messages_replay.edit := s/^  REPLAY : false;/  REPLAY : true;/; s/^  PLANES : 4;/  PLANES : 3;/
+
+# one slot leaves no beat of another slot to meet at stage 1, so those covers go
+joiner_pipeline_replay.source := joiner_pipeline
+joiner_pipeline_replay.edit := s/^  REPLAY : false;/  REPLAY : true;/; s/^  SLOTS : 2;/  SLOTS : 1;/; \
+  /^cover "bypass and a/,/;/d; /^cover "hold with the output buffer/,/;/d
 
 # each variant breaks one rule and must be caught with its own message
 VARIANTS := messages_skip_range messages_no_copy \
-            pipeline_no_bypass_hold pipeline_drop_passes pipeline_late_hold pipeline_short_drain
+            pipeline_no_bypass_hold pipeline_drop_passes pipeline_late_hold pipeline_short_drain \
+            messages_replay_closed_late messages_replay_output \
+            pipeline_replay_no_compare pipeline_replay_closed_late
 
 messages_skip_range.source := joiner_messages
 messages_skip_range.edit := s/^  KEEP_RANGE : true;/  KEEP_RANGE : false;/
@@ -35,6 +46,22 @@ pipeline_short_drain.source := joiner_pipeline
 pipeline_short_drain.edit := s/^  DRAIN_CYCLES : 60;/  DRAIN_CYCLES : 8;/
 pipeline_short_drain.expect := pipeline does not drain with the host ready
 
+messages_replay_closed_late.source := joiner_messages_replay
+messages_replay_closed_late.edit := s/^  CLOSED_COMPARE : true;/  CLOSED_COMPARE : false;/
+messages_replay_closed_late.expect := replay dropped as late
+
+messages_replay_output.source := joiner_messages_replay
+messages_replay_output.edit := s/^  REPLAY_NO_OUTPUT : true;/  REPLAY_NO_OUTPUT : false;/
+messages_replay_output.expect := row output caused by a replay
+
+pipeline_replay_no_compare.source := joiner_pipeline_replay
+pipeline_replay_no_compare.edit := s/^  BYPASS_COMPARE : true;/  BYPASS_COMPARE : false;/
+pipeline_replay_no_compare.expect := plane folded twice
+
+pipeline_replay_closed_late.source := joiner_pipeline_replay
+pipeline_replay_closed_late.edit := s/^  CLOSED_COMPARE : true;/  CLOSED_COMPARE : false;/
+pipeline_replay_closed_late.expect := replay dropped as late
+
 .PHONY: all models variants clean
 .SECONDARY:
 
@@ -51,11 +78,11 @@ $(BUILD)/%.m: %.m | $(BUILD)
 	cp $< $@
 
 define variant_source
-$(BUILD)/$(1).m: $($(1).source).m | $(BUILD)
+$(BUILD)/$(1).m: $(BUILD)/$($(1).source).m
 	sed -e '$($(1).edit)' $$< > $$@
 	! cmp -s $$< $$@
 endef
-$(foreach variant,$(VARIANTS),$(eval $(call variant_source,$(variant))))
+$(foreach variant,joiner_messages_replay joiner_pipeline_replay $(VARIANTS),$(eval $(call variant_source,$(variant))))
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --threads $(THREADS) $< --output $@

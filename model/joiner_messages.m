@@ -16,6 +16,17 @@ const
   -- false decides with the stored tag and mask even when their code failed
   USE_COPY : true;
 
+  -- second revision: a plane may send a beat again, which is dropped as a
+  -- replay when its plane bit is set in the row of its tag
+  REPLAY : false;
+
+  -- false drops a beat at a closed slot of its own tag as late
+  CLOSED_COMPARE : true;
+
+  -- false turns off only the write of a replay, so that a replay into an
+  -- open row with a failed code still sends the row as a fold would
+  REPLAY_NO_OUTPUT : true;
+
 type
   plane_t : 0..PLANES-1;
   tag_t : 0..TAGS-1;
@@ -26,7 +37,7 @@ type
 
   mask_t : array [plane_t] of boolean;
   state_t : enum { EMPTY, OPEN, CLOSED };
-  operation_t : enum { OP_OPEN, OP_FOLD, OP_DISPLACE, OP_EVICT, OP_DROP };
+  operation_t : enum { OP_OPEN, OP_FOLD, OP_DISPLACE, OP_EVICT, OP_DROP, OP_REPLAY };
   inject_t : enum { INJECT_NONE, INJECT_DATA, INJECT_TAG };
 
   slot_t : record
@@ -52,9 +63,12 @@ var
   slot : slot_t;
   newest : tag_t;
   arrived : array [live_t] of mask_t;
+  -- one replay per chunk keeps the state count within the time limit
+  resent : array [live_t] of boolean;
   left : array [offset_t] of boolean;
   reissue : beat_t;
   late_count : 0..1;
+  replay_count : 0..1;
 
 -- tag arithmetic
 
@@ -205,10 +219,23 @@ begin
       error "beat dropped as late before its row left";
     end;
     late_count := 1;
+
+  case OP_REPLAY:
+    if slot.state = EMPTY then
+      error "replay at an empty slot";
+    end;
+    if slot.chunk != beat.chunk | isundefined(slot.folded[beat.plane]) then
+      error "replay of a plane that its row does not hold";
+    end;
+    if !REPLAY_NO_OUTPUT & failed then
+      row_out(mask, tag, failed);
+    end;
+    replay_count := 1;
   end;
 
-  -- the row and its ghost are idle once the slot is closed
-  if slot.state = CLOSED then
+  -- the row and its ghost are idle once the slot is closed, but a closed
+  -- slot's ghost still tells a replay from a late beat
+  if slot.state = CLOSED & !REPLAY then
     for p : plane_t do
       undefine slot.folded[p];
     end;
@@ -220,33 +247,69 @@ end;
 procedure issue(beat : beat_t; inject : inject_t);
 var
   tag : tag_t;
+  mask : mask_t;
   beat_tag : tag_t;
+  operation : operation_t;
+  duplicate : boolean;
+  before : slot_t;
+  left_before : array [offset_t] of boolean;
 begin
   beat_tag := tag_of(beat.chunk);
   if slot.state != EMPTY then
-    tag := USE_COPY & slot.side_failed ? slot.copy_tag : slot.tag;
+    if USE_COPY & slot.side_failed then
+      tag := slot.copy_tag;
+      mask := slot.copy_mask;
+    else
+      tag := slot.tag;
+      mask := slot.mask;
+    end;
   end;
   undefine reissue;
   reissue.valid := false;
 
   switch slot.state
   case EMPTY:
-    apply(OP_OPEN, beat, inject);
+    operation := OP_OPEN;
   case OPEN:
     if beat_tag = tag then
-      apply(OP_FOLD, beat, inject);
+      operation := REPLAY & mask[beat.plane] ? OP_REPLAY : OP_FOLD;
     elsif newer(beat_tag, tag) then
-      apply(OP_DISPLACE, beat, inject);
+      operation := OP_DISPLACE;
       reissue := beat;
     else
-      apply(OP_DROP, beat, inject);
+      operation := OP_DROP;
     end;
   case CLOSED:
     if newer(beat_tag, tag) then
-      apply(OP_OPEN, beat, inject);
+      operation := OP_OPEN;
+    elsif REPLAY & CLOSED_COMPARE & beat_tag = tag & mask[beat.plane] then
+      operation := OP_REPLAY;
     else
-      apply(OP_DROP, beat, inject);
+      operation := OP_DROP;
     end;
+  end;
+
+  -- ghost: the beat's plane is already in the row that the slot holds
+  duplicate := REPLAY & slot.state != EMPTY & slot.chunk = beat.chunk &
+               !isundefined(slot.folded[beat.plane]);
+  before := slot;
+  left_before := left;
+
+  apply(operation, beat, inject);
+
+  if operation = OP_REPLAY then
+    if slot.state != before.state | slot.tag != before.tag | slot.copy_tag != before.copy_tag |
+       slot.side_failed != before.side_failed | slot.data_failed != before.data_failed |
+       exists p : plane_t do
+         slot.mask[p] != before.mask[p] | slot.copy_mask[p] != before.copy_mask[p]
+       end then
+      error "replay changes its slot";
+    end;
+    if exists c : offset_t do left[c] != left_before[c] end then
+      error "row output caused by a replay";
+    end;
+  elsif duplicate then
+    error "replay dropped as late";
   end;
 end;
 
@@ -259,6 +322,7 @@ begin
     for p : plane_t do
       arrived[c][p] := false;
     end;
+    resent[c] := false;
   end;
   for c : offset_t do
     left[c] := false;
@@ -266,6 +330,7 @@ begin
   undefine reissue;
   reissue.valid := false;
   late_count := 0;
+  replay_count := 0;
 end;
 
 -- a beat of any live chunk, in any order
@@ -281,7 +346,26 @@ ruleset c : live_t; p : plane_t; inject : inject_t do
     beat.plane := p;
     beat.chunk := c;
     late_count := 0;
+    replay_count := 0;
     issue(beat, inject);
+  end;
+end;
+
+-- the same beat sent again, at any time after the first copy
+
+ruleset c : live_t; p : plane_t do
+  rule "replay"
+    REPLAY & !reissue.valid & arrived[c][p] & !resent[c]
+  ==>
+  var beat : beat_t;
+  begin
+    resent[c] := true;
+    beat.valid := true;
+    beat.plane := p;
+    beat.chunk := c;
+    late_count := 0;
+    replay_count := 0;
+    issue(beat, INJECT_NONE);
   end;
 end;
 
@@ -295,6 +379,7 @@ ruleset inject : inject_t do
   begin
     beat := reissue;
     late_count := 0;
+    replay_count := 0;
     issue(beat, inject);
   end;
 end;
@@ -309,6 +394,7 @@ ruleset inject : inject_t do
   begin
     undefine none;
     late_count := 0;
+    replay_count := 0;
     apply(OP_EVICT, none, inject);
   end;
 end;
@@ -322,10 +408,12 @@ begin
   newest := (newest + 1) % TAGS;
   for c := LIVE-1 to 1 by -1 do
     arrived[c] := arrived[c-1];
+    resent[c] := resent[c-1];
   end;
   for p : plane_t do
     arrived[0][p] := false;
   end;
+  resent[0] := false;
 
   if slot.state != EMPTY & slot.chunk = HALF-1 then
     left[HALF] := left[HALF-1];
@@ -346,6 +434,7 @@ begin
     end;
   end;
   late_count := 0;
+  replay_count := 0;
 end;
 
 -- checks
@@ -364,9 +453,19 @@ invariant "open row holds exactly its masked planes"
       (slot.side_failed ? slot.copy_mask[p] : slot.mask[p]) = !isundefined(slot.folded[p])
     end;
 
+invariant "closed slot keeps the planes of the row that left"
+  REPLAY & slot.state = CLOSED ->
+    forall p : plane_t do
+      slot.copy_mask[p] = !isundefined(slot.folded[p])
+    end;
+
 cover "displacement" reissue.valid;
 cover "late beat dropped" late_count = 1;
 cover "closed slot decided by the copy" slot.state = CLOSED & slot.side_failed;
 cover "open row with a failed side word" slot.state = OPEN & slot.side_failed;
 cover "open row with a failed data word" slot.state = OPEN & slot.data_failed;
 cover "tag wrapped with an open row" newest = 0 & slot.state = OPEN & slot.chunk = 1;
+cover "replay at an open row" !REPLAY | (replay_count = 1 & slot.state = OPEN);
+cover "replay at a closed slot" !REPLAY | (replay_count = 1 & slot.state = CLOSED);
+cover "replay at a closed slot decided by the copy" !REPLAY | (replay_count = 1 & slot.state = CLOSED & slot.side_failed);
+cover "replay at an open row with a failed code" !REPLAY | (replay_count = 1 & slot.state = OPEN & (slot.side_failed | slot.data_failed));

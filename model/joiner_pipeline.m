@@ -16,6 +16,16 @@ const
   -- false lets a drop leave the check stage while a bypass takes stage 1
   DROP_HOLDS : true;
 
+  -- second revision: a plane may send a beat again, which is dropped as a
+  -- replay when its plane bit is set in the row of its sequence number
+  REPLAY : false;
+
+  -- false lets a beat taken by the bypass fold without the mask compare
+  BYPASS_COMPARE : true;
+
+  -- false drops a beat at a closed slot of its own tag as late
+  CLOSED_COMPARE : true;
+
 type
   slot_t : 0..SLOTS-1;
   plane_t : 0..PLANES-1;
@@ -29,8 +39,8 @@ type
   counts_t : array [plane_t] of count_t;
   state_t : enum { EMPTY, OPEN, CLOSED };
   request_kind_t : enum { READ_BEAT, READ_EVICT };
-  operation_t : enum { OP_OPEN, OP_FOLD, OP_DISPLACE, OP_EVICT, OP_DROP };
-  send_t : enum { SEND_NONE, SEND_CURRENT, SEND_PREVIOUS, SEND_NEXT };
+  operation_t : enum { OP_OPEN, OP_FOLD, OP_DISPLACE, OP_EVICT, OP_DROP, OP_REPLAY };
+  send_t : enum { SEND_NONE, SEND_CURRENT, SEND_PREVIOUS, SEND_NEXT, SEND_AGAIN_CURRENT, SEND_AGAIN_PREVIOUS };
 
   beat_t : record
     valid : boolean;
@@ -87,11 +97,14 @@ var
   credits : fill_t;
   credit_return : boolean;
   sent : array [slot_t] of array [0..1] of mask_t;
+  -- one replay per chunk of a slot keeps the state count within the time limit
+  resent : array [slot_t] of array [0..1] of boolean;
 
   -- tags are kept relative to each slot's newest chunk, which has tag 0
 
-  -- ghost: rows that have left, by slot and tag
+  -- ghost: rows that have left and planes folded into any row, by slot and tag
   left : array [slot_t] of array [tag_t] of boolean;
+  taken : array [slot_t] of array [tag_t] of mask_t;
 
 -- tag order and lookups
 
@@ -197,6 +210,12 @@ begin
   if result.folded[beat.plane] != 0 then
     error "plane folded twice";
   end;
+  if REPLAY then
+    if taken[beat.slot][beat.tag][beat.plane] then
+      error "plane of a chunk folded into two rows";
+    end;
+    taken[beat.slot][beat.tag][beat.plane] := true;
+  end;
   result.folded[beat.plane] := result.folded[beat.plane] + 1;
   result.mask[beat.plane] := true;
   result.keep_open := !all_set(result.mask);
@@ -228,11 +247,18 @@ begin
   case EMPTY:
     return OP_OPEN;
   case OPEN:
-    if request.beat.tag = request.row.tag then return OP_FOLD; end;
+    if request.beat.tag = request.row.tag then
+      if REPLAY & request.row.mask[request.beat.plane] then return OP_REPLAY; end;
+      return OP_FOLD;
+    end;
     if newer(request.beat.tag, request.row.tag) then return OP_DISPLACE; end;
     return OP_DROP;
   case CLOSED:
     if newer(request.beat.tag, request.row.tag) then return OP_OPEN; end;
+    if REPLAY & CLOSED_COMPARE & request.beat.tag = request.row.tag &
+       request.row.mask[request.beat.plane] then
+      return OP_REPLAY;
+    end;
     return OP_DROP;
   end;
 end;
@@ -257,8 +283,33 @@ begin
     result.folded := request.row.folded;
     result.keep_open := false;
     result.push := true;
+  case OP_REPLAY:
+    result.operation := OP_REPLAY;
+    result.tag := request.row.tag;
+    result.mask := request.row.mask;
+    result.folded := request.row.folded;
+    result.keep_open := true;
+    result.push := false;
   else
     error "operation without a stage 1 entry";
+  end;
+end;
+
+-- a replay follows a fold of its plane into its chunk's row, and a beat
+-- whose plane is in the row that its slot still holds is never late
+
+procedure count_replay(beat : beat_t; operation : operation_t; holds_tag : boolean; var events : 0..2);
+var
+  duplicate : boolean;
+begin
+  duplicate := taken[beat.slot][beat.tag][beat.plane];
+  if operation = OP_REPLAY then
+    if !duplicate then
+      error "replay of a plane that was not folded";
+    end;
+    events := events + 1;
+  elsif operation = OP_DROP & duplicate & holds_tag then
+    error "replay dropped as late";
   end;
 end;
 
@@ -312,7 +363,9 @@ begin
 end;
 
 procedure age_tags(s : slot_t);
-var oldest_left : boolean;
+var
+  oldest_left : boolean;
+  oldest_taken : mask_t;
 begin
   for i : index_t do
     if window[i].valid & window[i].slot = s then
@@ -335,6 +388,16 @@ begin
   end;
   left[s][TAGS-1] := oldest_left;
   left[s][0] := false;
+  if REPLAY then
+    oldest_taken := taken[s][0];
+    for t := 0 to TAGS-2 do
+      taken[s][t] := taken[s][t+1];
+    end;
+    taken[s][TAGS-1] := oldest_taken;
+    for p : plane_t do
+      taken[s][0][p] := false;
+    end;
+  end;
 end;
 
 startstate
@@ -355,9 +418,13 @@ begin
       for p : plane_t do
         sent[s][c][p] := false;
       end;
+      resent[s][c] := false;
     end;
     for t : tag_t do
       left[s][t] := false;
+      for p : plane_t do
+        taken[s][t][p] := false;
+      end;
     end;
   end;
   undefine eviction;
@@ -393,6 +460,8 @@ var
   written : boolean;
   written_slot : slot_t;
   before : array [slot_t] of row_t;
+  dropped : boolean;
+  replays : 0..2;
 begin
   -- a read returns what the row store held before this edge's write
   before := store;
@@ -419,6 +488,7 @@ begin
   pushed := false;
   popped := ready;
   written := false;
+  replays := 0;
   clear_stage(new_stage);
 
   if !hold then
@@ -433,8 +503,15 @@ begin
           bypass := true;
           beat := window[entry];
           new_stage := leaving;
-          new_stage.operation := OP_FOLD;
-          fold(new_stage, beat);
+          if REPLAY & BYPASS_COMPARE & leaving.mask[beat.plane] then
+            new_stage.operation := OP_REPLAY;
+          else
+            new_stage.operation := OP_FOLD;
+            fold(new_stage, beat);
+          end;
+          if REPLAY then
+            count_replay(beat, new_stage.operation, true, replays);
+          end;
           free_entry(beat, freed);
         end;
       end;
@@ -444,9 +521,16 @@ begin
     check_hold := false;
     if check_stage.valid then
       operation := decide(check_stage);
-      check_hold := bypass & BYPASS_HOLD & (DROP_HOLDS | operation != OP_DROP);
+      dropped := operation = OP_DROP | operation = OP_REPLAY & check_stage.row.state = CLOSED;
+      check_hold := bypass & BYPASS_HOLD & (DROP_HOLDS | !dropped);
       if !check_hold then
-        if operation = OP_DROP then
+        if REPLAY & check_stage.kind = READ_BEAT then
+          count_replay(check_stage.beat, operation,
+                       check_stage.row.state != EMPTY & check_stage.row.tag = check_stage.beat.tag, replays);
+        end;
+        if operation = OP_REPLAY & dropped then
+          free_entry(check_stage.beat, freed);
+        elsif operation = OP_DROP then
           if !(left[check_stage.slot][check_stage.beat.tag] |
                (check_stage.row.state != EMPTY & newer(check_stage.row.tag, check_stage.beat.tag))) then
             error "beat dropped as late before its row left";
@@ -457,7 +541,7 @@ begin
             error "stage 1 takes two operations";
           end;
           execute(check_stage, operation, new_stage);
-          if operation = OP_OPEN | operation = OP_FOLD then
+          if operation = OP_OPEN | operation = OP_FOLD | operation = OP_REPLAY then
             free_entry(check_stage.beat, freed);
           end;
         end;
@@ -465,8 +549,15 @@ begin
       end;
     end;
 
-    -- write-back at stage 4 exit
-    if leaving.valid then
+    -- write-back at stage 4 exit, which a replay leaves out
+    if leaving.valid & leaving.operation = OP_REPLAY then
+      if store[leaving.slot].state != OPEN | store[leaving.slot].tag != leaving.tag |
+         exists p : plane_t do
+           store[leaving.slot].mask[p] != leaving.mask[p] | store[leaving.slot].folded[p] != leaving.folded[p]
+         end then
+        error "replay carries another row than its slot holds";
+      end;
+    elsif leaving.valid then
       write_back(leaving);
       written := true;
       written_slot := leaving.slot;
@@ -507,6 +598,11 @@ begin
   end;
   occupancy := occupancy + (pushed ? 1 : 0) - (popped ? 1 : 0);
 
+  -- one sts_replay pulse per replay
+  if replays > 1 then
+    error "two replays in one cycle";
+  end;
+
   -- credit return through one register in the top
   if freed > 1 then
     error "two window entries freed in one cycle";
@@ -527,6 +623,8 @@ begin
     credits := credits - 1;
     if send = SEND_NEXT then
       sent[s][1] := sent[s][0];
+      resent[s][1] := resent[s][0];
+      resent[s][0] := false;
       for q : plane_t do
         sent[s][0][q] := false;
       end;
@@ -536,9 +634,16 @@ begin
     beat.valid := true;
     beat.slot := s;
     beat.plane := p;
-    if send = SEND_PREVIOUS then
+    switch send
+    case SEND_PREVIOUS:
       beat.tag := TAGS - 1;
       sent[s][1][p] := true;
+    case SEND_AGAIN_CURRENT:
+      beat.tag := 0;
+      resent[s][0] := true;
+    case SEND_AGAIN_PREVIOUS:
+      beat.tag := TAGS - 1;
+      resent[s][1] := true;
     else
       beat.tag := 0;
       sent[s][0][p] := true;
@@ -560,6 +665,8 @@ ruleset send : send_t; s : slot_t; p : plane_t; ready : boolean; scan : 0..SLOTS
   (send = SEND_CURRENT -> !sent[s][0][p]) &
   (send = SEND_PREVIOUS -> !sent[s][1][p]) &
   (send = SEND_NEXT -> exists q : plane_t do sent[s][0][q] end) &
+  (send = SEND_AGAIN_CURRENT -> REPLAY & sent[s][0][p] & !resent[s][0]) &
+  (send = SEND_AGAIN_PREVIOUS -> REPLAY & sent[s][1][p] & !resent[s][1]) &
   (ready -> occupancy > 0) &
   (scan < SLOTS -> !eviction.valid & store[scan].state = OPEN & !in_flight(scan) & !has_beat(scan))
   ==>
@@ -587,6 +694,7 @@ var
   saved_credit_return : boolean;
   saved_sent : array [slot_t] of array [0..1] of mask_t;
   saved_left : array [slot_t] of array [tag_t] of boolean;
+  saved_taken : array [slot_t] of array [tag_t] of mask_t;
   cycles : 0..DRAIN_CYCLES;
 begin
   saved_window := window;
@@ -601,6 +709,7 @@ begin
   saved_credit_return := credit_return;
   saved_sent := sent;
   saved_left := left;
+  saved_taken := taken;
 
   cycles := 0;
   while !drained() & cycles < DRAIN_CYCLES do
@@ -623,6 +732,7 @@ begin
   credit_return := saved_credit_return;
   sent := saved_sent;
   left := saved_left;
+  taken := saved_taken;
 end;
 
 -- checks
@@ -705,3 +815,81 @@ cover "eviction in flight with a beat of its row in the window"
 
 cover "hold with the output buffer at its threshold and a bypass due"
   hold & occupancy >= HOLD_AT & bypass_due();
+
+-- second revision: where the first copy is when its replay waits in the window
+
+function replay_waits(i : index_t) : boolean;
+begin
+  return REPLAY & window[i].valid & taken[window[i].slot][window[i].tag][window[i].plane];
+end;
+
+function same_beat(a : beat_t; b : beat_t) : boolean;
+begin
+  return a.slot = b.slot & a.tag = b.tag & a.plane = b.plane;
+end;
+
+cover "replay and its first copy both in the window"
+  !REPLAY | (
+  REPLAY & window[0].valid & window[1].valid & same_beat(window[0], window[1])
+  );
+
+cover "replay waits while its first copy is in the read stage"
+  !REPLAY | (
+  exists i : index_t do
+    window[i].valid & read_stage.valid & read_stage.kind = READ_BEAT & same_beat(window[i], read_stage.beat) & REPLAY
+  end
+  );
+
+cover "replay waits while its first copy is in the check stage"
+  !REPLAY | (
+  exists i : index_t do
+    window[i].valid & check_stage.valid & check_stage.kind = READ_BEAT & same_beat(window[i], check_stage.beat) & REPLAY
+  end
+  );
+
+cover "replay waits while its first copy is in the adder"
+  !REPLAY | (
+  exists i : index_t do
+    replay_waits(i) &
+    exists k : 1..4 do
+      stage[k].valid & stage[k].slot = window[i].slot & stage[k].tag = window[i].tag &
+      stage[k].operation != OP_REPLAY & stage[k].folded[window[i].plane] = 1
+    end
+  end
+  );
+
+cover "replay waits while its first copy is in the stored open row"
+  !REPLAY | (
+  exists i : index_t do
+    replay_waits(i) & !in_flight(window[i].slot) & store[window[i].slot].state = OPEN &
+    store[window[i].slot].tag = window[i].tag
+  end
+  );
+
+cover "replay waits after its row closed"
+  !REPLAY | (
+  exists i : index_t do
+    replay_waits(i) & left[window[i].slot][window[i].tag]
+  end
+  );
+
+cover "replay waits after its row was displaced"
+  !REPLAY | (
+  exists i : index_t do
+    replay_waits(i) & left[window[i].slot][window[i].tag] &
+    store[window[i].slot].state != EMPTY & newer(store[window[i].slot].tag, window[i].tag)
+  end
+  );
+
+cover "beat due by the bypass from a replay"
+  !REPLAY | (
+  stage[4].valid & stage[4].operation = OP_REPLAY & bypass_due()
+  );
+
+cover "replay due by the bypass"
+  !REPLAY | (
+  exists i : index_t do
+    replay_waits(i) & i = oldest_of(window[i].slot) & bypass_due() &
+    stage[4].slot = window[i].slot
+  end
+  );
