@@ -117,7 +117,7 @@ Second reading
 Second revision
 ---------------
 
-The second revision (Cross-plane reduction joiner, Second revision, and the second-revision entries of Joiner interface) was reviewed in the same way, against the budget of the ECO. Edges are counted from the acceptance of the first copy F at the plane port, as in the plan's tables, and `LANES` is 8 unless stated. Runs marked as to be added belong to the second revision's testbench, which does not have them yet.
+The second revision (Cross-plane reduction joiner, Second revision, and the second-revision entries of Joiner interface) was reviewed in the same way, against the budget of the ECO. Edges are counted from the acceptance of the first copy F at the plane port, as in the plan's tables, and `LANES` is 8 unless stated. The runs named below are those of the second revision's testbench (Joiner verification, Second revision), which carries the replay cases inside four of the first revision's runs. A case that no run drives yet is named as open.
 
 .. list-table::
    :header-rows: 1
@@ -132,42 +132,42 @@ The second revision (Cross-plane reduction joiner, Second revision, and the seco
      - serious
      - A replay in slice 7 raises `sts_replay` on edge e, and STATUS bit 4 must take it on edge e + 1. The pulse leaves a flop beside the check stage, reaches the west pin, runs down the channel and west along the south strip past seven slices (about 690 um in the present outline, about 620 um in a row of 704 um), then passes the eight-input OR (three levels of two-input spares) and the sticky and reset gates in the west strip. That is at least 700 to 770 um of wire, or 840 to 920 ps at 1.2 ps/um repeated at SS. With about 60 ps from clock to output, 120 ps for five gate levels, 30 ps of setup, 35 ps of uncertainty and the 5% derate, the path needs about 1,140 to 1,220 ps against a period of 1,111 ps. The first revision gives the strip run alone a whole cycle. A star of eight wires also needs about 28 repeaters at one per 100 um, which cannot fit the top's 20 cells, because the plan's own count of about 15 cells already exceeds the 12 spare gates.
      - Bit 4 stays one flop beside the status registers, set on the edge after a pulse. The eight pulses are ORed in a chain from slice 7 to slice 0, with one OR2 at the foot of each channel on the south strip that also repeats the wire. The plan estimates the path from slice 7 at about 752 ps needed against 1,111 ps at SS (0.45 ps/um for the gate chain), gives `sts_replay` an output budget of 0.650 ns in the slice, and names a spare flop at the foot of slice 4 as the fallback. The top takes 14 cells in a generic mapping, at most 16 by hand (7 OR2, the flop, its set, clear and reset gates, the read of bit 4 and the ID), within the 20 allowed.
-     - sign-off `slack` of the second revision's top and slice; `+test=replay_status` (to be added: a replay in each slice alone, STATUS read on the edges around the pulse and swept against a W1C clear, each reset alone)
+     - run registers (STATUS bit 4 read and cleared, a replay on the cycle of its clear), run reuse (a replay in each slice alone), run reset (each reset alone); the path's timing is open until the second revision's sign-off `slack` at the top
    * - R14
      - moderate
      - Slot 3 of slice 0 is closed with tag 4 and mask 1111, and the completing write-back left a two-bit error in its tag and mask code (INJECT bit 3). The four beats of the next chunk of slot 3 (tag 5) arrive 10 cycles apart. Each reads the slot, the copy gives tag 4, and the beat opens the slot and keeps it open. The first revision's specification does not say that this operation leaves the error flag clear, and no first-revision output shows it, since a keep-open operation never reaches the output buffer. If the flag is set, stage 4 takes the pair (error, keep open) for a replay and writes nothing. All four beats are lost with their credits freed, the slot stays closed with the failed code, so it never times out, and every later chunk of slot 3 is lost the same way until `rst_n`.
      - None in the RTL. The check stage sets the error flag only for an operation on an open slot with an uncorrectable error, and every such operation that enters stage 1 leaves the row, while a beat of a newer tag that opens a closed slot is an opening, whose error flag is clear. The plan now gives what makes the pair (error flag, no leaving row) exclusive to a replay at the bypass.
-     - `+test=replay_ecc` (to be added: INJECT bit 3 on a completing write-back, then the four beats of the slot's next chunk 10 cycles apart must leave as one complete row, in every slice)
+     - run ecc (replays against closed slots with a two-bit tag error, in every slice); the next chunk of such a slot leaving as one complete row is not driven (open)
    * - R15
      - moderate
      - F (plane 0) opens slot 7, its replay R and a beat T of plane 1 are accepted on edges 1 and 2. R takes the bypass on edge 9 with the error flag and keep-open set, and T takes the bypass from R on edge 13 with R's sum, mask, sequence number and keep-open state. The plan gives T's error flag only through the first revision's statement that a bypass never carries it, which a first-revision bypass that copies stage 4's flag also meets. With such a bypass T is taken for a replay at stage 4 and writes nothing, so plane 1 is lost while its credit is freed, and the row later times out with plane 1 in `host_missing`.
      - Already so in the RTL: a bypass takes the error flag from its own replay compare alone. The plan now says so.
-     - `+test=replay` (to be added: F of plane 0, R on edge 1 and T of plane 1 on edge 2 in every slice, the row complete with plane 1 folded once)
+     - run reuse (replays 1 to 6 cycles behind their first copy with a third beat after the replay, in every slice, each plane folded once); pipeline model, replay variant
    * - R16
      - minor
      - Slot 2 is open with tag 6 and planes 0 and 1, and its last write-back left a two-bit error in data word 0 (INJECT bit 1). A replay of plane 0 reads the slot, is folded, and the row leaves at once with `host_error` and plane 0 added twice. The requirements ask that a beat whose plane bit is set is dropped and its write suppressed. The host discards the row, so no wrong sum is used, but the testbench must carry an exception for the case.
      - A replay is always dropped, also on an uncorrectable row, as the RTL already did (the replay never enters stage 1, so no gate is needed). The row leaves with `host_error` at its next read (fold of another plane, eviction or displacement), which counts the uncorrected event again. Plan and interface are changed to this, and the reference model follows them.
-     - model checks `replay_with_uncorrectable_row` and `replay_with_uncorrectable_row_then_eviction`; `+test=replay_ecc` (to be added: INJECT bit 1 on an open row, a replay of a folded plane sends no row, the row leaves with `host_error` at the next fold or eviction, UNCORRECTED_COUNT 2)
+     - model checks `replay_with_uncorrectable_row` and `replay_with_uncorrectable_row_then_eviction`; run ecc (a replay against an open row with a two-bit tag error, UNCORRECTED_COUNT 2 a row), which does not tell a dropped replay from a folded one (listed in Joiner verification, Second revision)
    * - R17
      - minor
      - The port rule that a plane sends at most one beat of each row is unchanged, so a testbench written from the interface never sends a replay, and a replay breaks the contract. The rule also sets no limit on how late a replay may come. A replay of slot 5 with tag 0 that arrives after the slot has reached tag 300 differs by 212 modulo 512 and compares as newer. It displaces the open row of tag 300 as partial and opens a row of tag 0, and every remaining beat of tag 300 is then dropped as late.
      - The interface allows a replay in the second revision and requires it to reach the plane port while its tag is at most 256 behind the newest tag sent to its slot. The tag compare gives this bound: 256 behind compares as older and is late, 257 behind compares as newer.
-     - model check `replay_bound_by_tag_range`; `+test=replay_range` (to be added: replays 1, 255 and 256 tags behind the slot's newest tag are late and no row is displaced)
+     - model check `replay_bound_by_tag_range`; run reuse (older tags late); a replay 256 tags behind is not driven (open)
    * - R18
      - minor
      - Slot 5 is open with tag 1 and plane 0 only. F (plane 1, tag 2) is accepted on edge 0 and its replay R on edge 2. F displaces the row on edge 5, the displacement writes back on edge 9, F reads again and opens the slot on edge 12, and R takes the bypass on edge 16, with `sts_replay` and its credit on edge 16 (slice edge 14) and F's credit on edge 12 (slice edge 10). The tables give edge 9 for R and slice edge 3 for F's credit, state that F is decided on edge 5 in every case, and have no column for an F that displaces.
      - As proposed. S is the edge on which F's own beat enters stage 1 or is dropped, and both edge tables have a row for an F that displaces (S = 12, R by the bypass on edge 16 for d up to 13, on slice edge 14 with F's credit on slice edge 10).
-     - `+test=replay_latency` (to be added: F displacing a one-plane row, R 1 to 16 cycles behind, a third plane after R, host edges of every row against the plan)
+     - run reuse (replays 1 to 4 edges before and after a displacing beat); the host edges are not measured against the table (open)
    * - R19
      - minor
      - F (plane 0) opens slot 4 from acceptance on edge 0, its replay R is accepted on edge 7 and dropped at the check stage on edge 12, and T (plane 1) is accepted on edge 13. T reads on edge 16, enters stage 1 on edge 18 and reaches the host register on edge 25, 12 cycles after acceptance. Behind the first revision's folded duplicate it took the bypass on edge 16 and left on edge 23 (16 - d with d = 6). A beat that enters the window two or three cycles after the drop enters stage 1 one or two cycles later than in the first revision, against What does not change, and the stated gain of one cycle holds only for a beat already waiting at the drop. The budget of 16 cycles is kept.
      - As proposed. A beat behind a replay dropped on edge X enters stage 1 on the later of X + 3 and W + 3, at most 14 cycles from acceptance when the replay met no contention, and the unchanged-latency claim is limited to beats with no replay ahead of them.
-     - `+test=replay_latency` (to be added: F, R 7 cycles behind, T 1 to 9 cycles after R, host edge of T against the plan)
+     - run reuse (replays 7, 9, 12 and 20 cycles behind); the host edge of a beat behind the drop is not measured (open)
    * - R20
      - minor
      - Slot 9 is open with planes 0, 1 and 2 and reaches its age limit. A scan visit finds the eviction register full and passes it over, and the next visit, 128 cycles later, finds a replay of plane 1 in the window and passes it over again, so the eviction comes a pass later than the two passes that the plan cites as the first revision's bound. If plane 3 arrives in that time it is folded and the row leaves complete, whereas without the replay it would have left with plane 3 in `host_missing`. The interface states that `host_missing` is what it would have been had the replay not been sent.
      - As proposed. Each scan visit that finds a replay in the window or in flight defers the eviction by one pass, and `host_missing` lists the planes not folded, never the replay's own plane.
-     - `+test=replay_ages` (to be added: an aged row of three planes with a replay held in the window across a scan visit and the fourth plane arriving meanwhile, the row complete, and the ages run's bound with one pass more per replay)
+     - run reuse (32 replays racing their row's eviction, 16 before and 16 after it left); the deferred pass with a fourth plane arriving meanwhile is not driven (open)
 
 The following cases were worked through and found sound.
 

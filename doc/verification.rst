@@ -156,7 +156,7 @@ A replay carries exactly the data of its first copy. The bench records its accep
      - every row once with each plane folded once, replay or late for each replay, LATE_COUNT, STATUS bit 4 set in each window with replays and clear in the windows without, the slice pipeline still holding under `host_ready` low while replays wait
    * - `+test=ecc`
      - one-bit tag error: replays against the open and the closed row; two-bit tag error: the replay of a folded plane and the late beat of a missing plane against the closed slot, and a replay against the broken open row
-     - CORRECTED_COUNT (5 per row) and UNCORRECTED_COUNT (3 and 2 per row), `host_error` and `host_missing`, STATUS bit 4; the doubled sum of the broken open row is not judged
+     - CORRECTED_COUNT (5 per row) and UNCORRECTED_COUNT (3 and 2 per row), `host_error` and `host_missing`, STATUS bit 4; the sum of the broken open row is not judged
    * - `+test=registers`
      - one replay: STATUS reads 0x10, a write of 0, a write without strobe and a clear of bits 3 to 0 leave it, a write of 0x10 clears it; the sweep of 17 offsets around a read and around a clear, with replays in place of late beats
      - the bit is sticky and cleared by its own 1 alone, LATE_COUNT unchanged; the last offset that a read sees equals the first that survives the clear
@@ -191,7 +191,7 @@ Not checked in the second revision
 
 * The bench counts replay events only through STATUS bit 4 in windows. Two pulses for one replay, or a pulse on the wrong edge, are not seen.
 * INJECT flips only tag bits, so a corrected error in the stored mask, where the replay compare takes its plane bit, is never driven.
-* The sum of an open row with an uncorrectable error, into which the replay is folded a second time, is not judged. Only `host_error` and `host_missing` are.
+* For an open row with an uncorrectable error that a replay meets, only `host_error` and the replayed plane's presence in `host_missing` are judged. The run allows every other plane to be missing, so it would also pass if the replay were folded and the row sent at once, which the specification rules out. Its sum is not judged.
 * The edges of `sts_replay` and of the replay's credit given in the interface specification are not measured, because the bench sees the block at its ports. A lost credit would stop a slice after eight replays and fail the drain.
 * A clearing write of STATUS bit 4 accepted just before `aresetn`, whose response is dropped, is not driven.
 * The bench does not run the reference model. The expected outcomes of a replay against a broken open row, against a broken closed slot, after an eviction and against a displacement were played once through the model's `Slice(revision=2)` outside the bench, and agree.

@@ -490,8 +490,8 @@
 +    expect_register(UNCORRECTED_ADDR, expect_uncorrected, "replays against closed slots with a two-bit tag error");
 +    replay_window(1'b1, "replays against closed slots with a two-bit tag error");
 +
-+    // uncorrectable, open slot: the replay keeps the first revision's fold, so the row leaves at once
-+    // with host_error and both events; its doubled sum is not judged
++    // uncorrectable, open slot: the replay is dropped and the row leaves with host_error; which of the
++    // other planes it holds and its sum are not judged
 +    first = fresh_seq();
 +    start = cycle + 4;
 +    for (int r = 0; r < 8; r++) begin
