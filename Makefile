@@ -659,6 +659,10 @@ ci:
 ci-function: model-tests
 	signoff run signoff/slice.toml --only lock,design,bench,mutants,coverage --out $(build)/ci/slice
 	signoff run signoff/joiner.toml --only lock,design,bench,mutants,coverage --out $(build)/ci/joiner
+	$(MAKE) --no-print-directory eco-sources eco-sources-case
+	signoff run signoff/slice_eco.toml --only lock,design,bench --out $(build)/ci/slice_eco
+	signoff run signoff/joiner_eco.toml --only lock,design,bench --out $(build)/ci/joiner_eco
+	$(MAKE) --no-print-directory eco-bench-case
 
 ci-flow: slice-check check-floorplan-cases scan-check-slice scan-check-cut x-check x-check-cases early-slice early-joiner
 

@@ -55,7 +55,7 @@ The project needs the machine's `signoff` command (the sign-off checks), OpenROA
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off function checks with mutants and coverage at both levels, the slice flow through placement with its floorplan, chain, placement and supply checks, the slice's scan shift, the four-state check, and early sign-off runs at both levels |
+| `make ci` | the test command: model tests, sign-off function checks with mutants and coverage at both levels, the second revision's testbench on its patched copy at both levels with its bad case, the slice flow through placement with its floorplan, chain, placement and supply checks, the slice's scan shift, the four-state check, and early sign-off runs at both levels |
 | `make all` | both levels through placement, their reports, pictures and floorplan checks |
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make scan-check target-checks target-cases` | scan shift through every chain of both levels, and the project's own target checks with their bad cases |
