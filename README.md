@@ -60,7 +60,8 @@ The project needs the machine's `signoff` command (the sign-off checks), OpenROA
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make scan-check target-checks target-cases` | scan shift through every chain of both levels, and the project's own target checks with their bad cases |
 | `signoff run signoff/slice.toml`, `signoff run signoff/joiner.toml` | sign-off of each level, slice first |
-| `make flat-timing flat-timing-case` | setup and hold across the hierarchy at SS and FF, from both levels' final netlists and parasitics, one corner a run, with its bad case |
+| `make flat-timing flat-timing-case` | setup and hold across the hierarchy in both modes at SS and FF, from both levels' final netlists and parasitics, with port delays counted from the reference register that the top's sign-off uses, with its bad case |
+| `make eco-sources`, `make eco-bench-case`, `make eco-count` | the second revision: its RTL and testbench patched in a copy (build/eco), the bench's bad case (the first revision's RTL must fail), and the count of cells that its physical ECO adds or moves |
 | `make handoff` | the views for chip integration at both levels, in build/handoff/slice and build/handoff/joiner, from the final databases. A level is written again only when its inputs change, and the target fails on a missing or empty view |
 | `make signoff` | the release run: both levels from a clean checkout to GDS, the sign-off command on each, the hand-off views, and every check above on the final databases (`scan_stage=6_final target_stage=6_final`) |
 
