@@ -729,3 +729,77 @@ eco-bench-case: eco-sources
 	fi
 	grep "FAIL  bench" $(build)/eco_bench_case.log
 	grep "fail run/test=reuse" $(build)/eco_bench_case.log
+
+# second revision of the slice: the patch's logic as netlist edits on the first
+# revision's final database (flow/slice/eco_rev2.tcl), then the flow's own
+# final report, GDS merge and timing views, under $(eco_slice); synthesis of
+# the patched RTL gives sign-off's netlist to compare against
+.PHONY: slice-eco slice-eco-synth slice-eco-route slice-eco-final slice-eco-gds slice-eco-views slice-eco-run
+eco_slice := $(build)/slice_eco
+eco_slice_results := $(eco_slice)/results/asap7/slice/base
+eco_slice_views := $(eco_slice)/views
+eco_slice_stage = $(PYTHON) scripts/stage.py --stamp $(eco_slice)/stamps/$(1)
+eco_slice_config := $(slice_route) constraints/slice_eco_func.sdc
+eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/slice/config.mk \
+  WORK_HOME=$(eco_slice) NUM_CORES=$(NUM_CORES) RTL_DIR=$(eco_dir)/rtl DONT_USE_CELLS='$(dont_use)'
+ECO_SLICE_CORES ?= 4
+
+slice-eco: slice-eco-synth slice-eco-gds slice-eco-views
+	cp $(eco_slice_results)/1_2_yosys.v $(eco_slice)/synth.v
+	cp $(eco_slice_results)/6_final.odb $(eco_slice)/final.odb
+	cp $(eco_slice_results)/6_final.gds $(eco_slice)/final.gds
+
+slice-eco-synth: eco-sources
+	$(call eco_slice_stage,synth) --input $(eco_dir)/inputs.sha256 $(slice_config) \
+	  --output $(eco_slice_results)/1_2_yosys.v -- $(eco_orfs) do-yosys-canonicalize do-yosys
+
+slice-eco-route: slice-final
+	$(call eco_slice_stage,route) --after $(call stamp,slice,final) --input $(eco_slice_config) flow/slice/eco_rev2.tcl \
+	  --output $(eco_slice_results)/6_1_fill.odb $(eco_slice_results)/6_1_fill.sdc \
+	  -- $(MAKE) --no-print-directory slice-eco-run NUM_CORES=$(ECO_SLICE_CORES)
+
+# the routed database keeps the first revision's constraints as written by the
+# flow; sign-off and the views read the second revision's own
+slice-eco-run:
+	mkdir -p $(eco_slice_results)
+	rm -f $(eco_slice_results)/6_1_fill.odb
+	$(eco_orfs) ECO_INPUT_ODB=$(call results,slice)/6_final.odb run RUN_SCRIPT=$(CURDIR)/flow/slice/eco_rev2.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
+	cp $(call results,slice)/6_final.sdc $(eco_slice_results)/5_route.sdc
+	cp $(call results,slice)/6_final.sdc $(eco_slice_results)/6_1_fill.sdc
+
+slice-eco-final: slice-eco-route
+	$(call eco_slice_stage,final) --after $(eco_slice)/stamps/route --input $(eco_slice_config) \
+	  --output $(eco_slice_results)/6_final.odb $(eco_slice_results)/6_final.spef $(eco_slice_results)/6_final.v \
+	  -- $(eco_orfs) NUM_CORES=$(ECO_SLICE_CORES) do-6_final.sdc do-6_report
+
+slice-eco-gds: slice-eco-final
+	$(call eco_slice_stage,gds) --after $(eco_slice)/stamps/final --input $(eco_slice_config) \
+	  --output $(eco_slice_results)/6_final.gds -- $(eco_orfs) do-gds
+
+slice-eco-views: slice-eco-final
+	$(call eco_slice_stage,views) --after $(eco_slice)/stamps/final --input $(eco_slice_config) flow/slice/views.tcl \
+	  --output $(eco_slice_views)/joiner_slice.lef $(eco_slice_views)/joiner_slice_slow.lib \
+	    $(eco_slice_views)/joiner_slice_fast.lib $(eco_slice_views)/joiner_slice_typical.lib \
+	  -- $(MAKE) --no-print-directory slice-eco-views-run
+
+.PHONY: slice-eco-views-run
+slice-eco-views-run:
+	mkdir -p $(eco_slice_views)
+	for corner in slow fast typical; do \
+	  $(eco_orfs) VIEW_CORNER=$$corner VIEW_DIR=$(eco_slice_views) ODB_FILE=$(eco_slice_results)/6_final.odb \
+	    SPEF_FILE=$(eco_slice_results)/6_final.spef SDC_FILE=$(CURDIR)/constraints/slice_eco_func.sdc \
+	    run RUN_SCRIPT=$(CURDIR)/flow/slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+# timing of the second revision's routed slice against its own constraints,
+# one corner a session
+.PHONY: slice-eco-report
+slice-eco-report: slice-eco-final
+	mkdir -p $(eco_slice)/reports
+	for corner in slow fast; do \
+	  $(eco_orfs) REPORT_CORNER=$$corner REPORT_STAGE=final REPORT_FILE=$(eco_slice)/reports/final_$$corner.txt \
+	    ODB_FILE=$(eco_slice_results)/6_final.odb SDC_FILE=$(CURDIR)/constraints/slice_eco_func.sdc \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_final_$$corner || exit 1; \
+	  cat $(eco_slice)/reports/final_$$corner.txt; \
+	done
