@@ -1,8 +1,9 @@
 # Second revision of the slice as netlist edits on the first revision's routed
 # database: the replay drop of the check stage and the bypass, the write enable
 # that a replayed bypass clears, and the sts_replay register and output. The
-# logic is built from the spare cells of flow/common/spares.tcl, whose places
-# stay as they are, so no cell is placed or legalized here.
+# logic is built from the spare cells of flow/common/spares.tcl, which stay
+# where they are, except the bypass's replay compare, whose new cells are the
+# only ones that the legalizer places.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(ECO_INPUT_ODB)
 set block [ord::get_db_block]
@@ -11,6 +12,8 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental -allow_congestion
 
 set ::touched [dict create]
+set ::added {}
+set dbu [$block getDbUnitsPerMicron]
 
 proc net_named {name} {
   set net [[ord::get_db_block] findNet $name]
@@ -75,6 +78,34 @@ proc use_spare {name master inputs output} {
   }
 }
 
+# A new cell near a point, on the supplies, for legalizing into the room that
+# the filler cells around that point leave
+proc add_cell {name master point inputs output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1112 "cannot add $name of $master"
+  }
+  lappend ::added $inst
+  $inst setLocation {*}$point
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    switch [[$iterm getMTerm] getSigType] {
+      POWER { $iterm connect [$block findNet VDD] }
+      GROUND { $iterm connect [$block findNet VSS] }
+    }
+  }
+  foreach {pin net_name} $inputs {
+    net_named $net_name
+    move_pin $name $pin $net_name
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      move_pin $name [$mterm getName] $output
+    }
+  }
+}
+
 # replay in the check stage: the stored mask after correction (copy or side
 # word) at the beat's plane, in an open or closed slot of the same tag
 use_spare spare_48 AO22x1_ASAP7_75t_R {A1 u_check/_0649_ A2 u_check/_0111_ B1 u_check/_0653_ B2 u_check/_0651_} \
@@ -84,37 +115,44 @@ use_spare spare_49 AO22x1_ASAP7_75t_R {A1 u_check/_0681_ A2 u_check/_0111_ B1 u_
 use_spare spare_38 OR2x2_ASAP7_75t_R {A u_check/plane_seen_high B u_check/_0350_} u_check/plane_seen_high_select
 use_spare spare_52 OAI21x1_ASAP7_75t_R {A1 u_check/plane_seen_low A2 u_check/_0679_ B u_check/plane_seen_high_select} \
   u_check/plane_unseen
-use_spare spare_44 XOR2x1_ASAP7_75t_R {A u_check/_0553_ B u_check/_0355_} u_check/state_idle
+use_spare spare_34 AND2x2_ASAP7_75t_R {A u_check/_0761_ B u_check/_0764_} u_check/state_idle
 use_spare spare_39 OR2x2_ASAP7_75t_R {A u_check/state_idle B u_check/plane_unseen} u_check/replay_unseen
 use_spare spare_0 NAND2x1_ASAP7_75t_R {A u_check/_0559_ B u_check/_0349_} u_check/replay_untagged
 use_spare spare_12 NOR2x1_ASAP7_75t_R {A u_check/replay_untagged B u_check/replay_unseen} u_check/do_replay
 
-# a replayed fold does not enter, and a replay is not late
-use_spare spare_32 AND2x2_ASAP7_75t_R {A u_check/_0560_ B u_check/plane_unseen} u_check/fold_unseen
-use_spare spare_14 NOR2x1_ASAP7_75t_R {A check_restart B u_check/fold_unseen} u_check/no_entry
+# A replayed fold does not enter, and a replay is not late. The open and slot
+# state terms come from the buffered copy of do_open and from decodes off the
+# check stage's longest path (open, fold, frees): spares' wires on that path's
+# own nets left check_bypass_held 8.7 ps short at SS.
+use_spare spare_1 NAND2x1_ASAP7_75t_R {A u_check/_0560_ B u_check/plane_unseen} u_check/fold_seen_n
+use_spare spare_35 AND2x2_ASAP7_75t_R {A u_check/net3657 B u_check/fold_seen_n} u_check/no_entry
 move_pin u_check/_1903_ A1 u_check/no_entry
 use_spare spare_13 NOR2x1_ASAP7_75t_R {A u_check/_0766_ B u_check/do_replay} check_late_counted
 move_pin _3533_ A check_late_counted
 
-# replay at the bypass: the mask of stage 4 at the bypassed beat's plane
-use_spare spare_24 INVx1_ASAP7_75t_R {A {bypass_plane\[0\]}} bypass_plane_low_clear
-use_spare spare_25 INVx1_ASAP7_75t_R {A {bypass_plane\[1\]}} bypass_plane_high_clear
-use_spare spare_50 AO22x1_ASAP7_75t_R \
-  {A1 {stage_mask\[12\]} A2 bypass_plane_low_clear B1 {stage_mask\[13\]} B2 {bypass_plane\[0\]}} bypass_seen_low
-use_spare spare_51 AO22x1_ASAP7_75t_R \
-  {A1 {stage_mask\[14\]} A2 bypass_plane_low_clear B1 {stage_mask\[15\]} B2 {bypass_plane\[0\]}} bypass_seen_high
-use_spare spare_1 NAND2x1_ASAP7_75t_R {A bypass_seen_low B bypass_plane_high_clear} bypass_seen_low_select
-use_spare spare_2 NAND2x1_ASAP7_75t_R {A bypass_seen_high B {bypass_plane\[1\]}} bypass_seen_high_select
-use_spare spare_3 NAND2x1_ASAP7_75t_R {A bypass_seen_low_select B bypass_seen_high_select} bypass_replay
+# Replay at the bypass: the mask of stage 4 at the bypassed beat's plane. The
+# bypass plane arrives late and the operand entry select is on the slice's
+# longest path, so this part is new cells beside the plane's drivers and the
+# entry select, in low threshold voltage, rather than spares 35 um away (built
+# from spares it missed setup at SS by 228 ps).
+set near [list [expr {round(33.5 * $dbu)}] [expr {round(46.0 * $dbu)}]]
+add_cell bypass_plane_low_inverter INVx2_ASAP7_75t_SL $near {A {bypass_plane\[0\]}} bypass_plane_low_clear
+add_cell bypass_plane_high_inverter INVx2_ASAP7_75t_SL $near {A {bypass_plane\[1\]}} bypass_plane_high_clear
+add_cell bypass_seen_low_gate AOI22x1_ASAP7_75t_SL $near \
+  {A1 {stage_mask\[12\]} A2 bypass_plane_low_clear B1 {stage_mask\[13\]} B2 {bypass_plane\[0\]}} bypass_unseen_low
+add_cell bypass_seen_high_gate AOI22x1_ASAP7_75t_SL $near \
+  {A1 {stage_mask\[14\]} A2 bypass_plane_low_clear B1 {stage_mask\[15\]} B2 {bypass_plane\[0\]}} bypass_unseen_high
+add_cell bypass_replay_gate OAI22x1_ASAP7_75t_SL $near \
+  {A1 bypass_plane_high_clear A2 bypass_unseen_high B1 {bypass_plane\[1\]} B2 bypass_unseen_low} bypass_replay
 
 # the replayed bypass selects no operand entry, so it folds -0.0
-use_spare spare_15 NOR2x1_ASAP7_75t_R {A _1113_ B bypass_replay} bypass_fold
+add_cell bypass_fold_gate NOR2x2_ASAP7_75t_SL $near {A _1113_ B bypass_replay} bypass_fold
 foreach inst {_2550_ _2551_ _2552_ _2553_ _2554_ _2555_ _2556_ _2557_} {
   move_pin $inst A1 bypass_fold
 }
 
 # stage 1 takes the replay as its error bit; stage 4 then writes nothing
-use_spare spare_4 NAND2x1_ASAP7_75t_R {A bypass B bypass_replay} bypass_replay_taken_n
+add_cell bypass_replay_taken_gate NAND2x1_ASAP7_75t_R $near {A bypass B bypass_replay} bypass_replay_taken_n
 use_spare spare_16 NOR2x1_ASAP7_75t_R {A _1463_ B bypass_replay_taken_n} bypass_replay_load
 use_spare spare_41 OR2x2_ASAP7_75t_R {A _1828_ B bypass_replay_load} stage_error_load
 move_pin _3585_ B stage_error_load
@@ -138,7 +176,6 @@ set property [odb::dbDoubleProperty_find $block reserved_west_pin_y]
 if {$property eq "NULL"} {
   utl::error FLW 1105 "no reserved_west_pin_y on the block"
 }
-set dbu [$block getDbUnitsPerMicron]
 set centre [expr {round([$property getValue] * $dbu)}]
 set neighbour [lindex [[$block findBTerm sts_late] getBPins] 0]
 set neighbour_box [lindex [$neighbour getBoxes] 0]
@@ -153,6 +190,48 @@ odb::dbBox_create $pin [$neighbour_box getTechLayer] [$neighbour_box xMin] [expr
 $pin setPlacementStatus PLACED
 utl::info FLW 1106 [format "sts_replay on %s at (%.3f, %.3f) um" $layer [expr {[$neighbour_box xMin] / double($dbu)}] \
   [expr {$centre / double($dbu)}]]
+
+# Only the new cells move: the filler cells within 3 um of them go, every other
+# cell is locked for the legalizer, and the rows are filled again after it.
+set room [expr {3 * $dbu}]
+set boxes {}
+foreach inst $::added {
+  lassign [$inst getLocation] x y
+  lappend boxes [list [expr {$x - $room}] [expr {$y - $room}] [expr {$x + $room}] [expr {$y + $room}]]
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]] && ![string match DECAP* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $::added && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $::added {
+  lassign [$inst getLocation] x y
+  utl::info FLW 1113 [format "%s %s at (%.3f, %.3f) um" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+filler_placement $::env(FILL_CELLS)
+utl::info FLW 1114 "$removed filler cells taken out for [llength $::added] new cells"
 
 # every net whose pins changed is routed again; spare_low loses the pins of the
 # spares taken
@@ -254,7 +333,6 @@ if {$changed} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 if {![design_is_routed]} {
