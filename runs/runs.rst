@@ -40,6 +40,7 @@ top route 18, repair        routed    +0.2     0        +2.9      -         0   
 top route 20, flat holds    routed    +0.2     0        +5.3      -         0     8,927        joiner_flat_hold.rst
 top route 21, release       routed    -7.9     -20.4    +5.8      -         0     8,864        joiner_flat_hold.rst
 top route 22, tree moves    routed    +1.1     0        +6.4      -         0     8,946        joiner_flat_hold.rst
+slice ECO, second revision  routed    +24.1    0        +3.5      -         0     6,534        slice_eco.rst
 =========================== ========= ======== ======== ========= ========= ===== ============ ====================
 
 The area is the standard cells' (without macros or taps). Routed rows give sign-off's figures: setup at SS, hold at FF and the cell area of its own report. Global-route rows give the repair's last reading (WNS and its endpoint TNS) and the hold after the tree, from placement parasitics. The top's overflow is from a global route of its placed database outside the flow. A tree row gives the slack after the repair that follows the tree, from placement parasitics. Placement rows 10 and 11 give the slack on a global route of the placed database outside the flow, before any repair and with ideal clocks. Stopped rows (grt stop, drt stop) ended on a tool fault or were stopped, as their record says. Mutation and bench runs are recorded in Bench and mutants.
