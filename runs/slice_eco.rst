@@ -3,7 +3,7 @@ Slice: the second revision as a physical ECO
 
 The second revision's slice logic (the replay drop at the check stage and at the bypass, the write enable that a replayed bypass clears, and the `sts_replay` register and output) was built as netlist edits on the first revision's final slice database, by the new stage ``make slice-eco`` (flow/slice/eco_rev2.tcl). The start is the database of the record "Slice rebuilt with buffered scan outputs: SIGNOFF PASS", byte for byte as the release build left it. The stage takes 20 spare cells and 7 new cells, moves no cell of the start, and routes only the 60 nets whose pins changed.
 
-Runs: ``make slice-eco slice-eco-report ECO_SLICE_CORES=4 NUM_CORES=1`` (ECO and route 9 min on 4 threads, final report 3 min, GDS merge, views and synthesis of the patched RTL on one thread each), ``make eco-count ECO_COUNT_LEVEL=slice ECO_COUNT_BEFORE=build/slice/final.odb ECO_COUNT_AFTER=build/slice_eco/final.odb``, ``make report-run LEVEL=slice STAGE=final`` for the first revision's figures, ``signoff run signoff/slice_eco.toml -j 4 --out build/so_slice_eco`` (33 min), and after the change of [frozen] below ``signoff run signoff/slice_eco.toml --only frozen --out build/so_slice_eco_frozen``.
+Runs: ``make slice-eco slice-eco-report ECO_SLICE_CORES=4 NUM_CORES=1`` (edits and route 6 min on 4 threads, final report 2 min, GDS merge, views and synthesis of the patched RTL on one thread each, 12 min in all), ``make eco-count ECO_COUNT_LEVEL=slice ECO_COUNT_BEFORE=build/slice/final.odb ECO_COUNT_AFTER=build/slice_eco/final.odb``, ``make report-run LEVEL=slice STAGE=final`` for the first revision's figures, ``signoff run signoff/slice_eco.toml -j 4 --out build/so_slice_eco`` (33 min), and after the change of [frozen] below ``signoff run signoff/slice_eco.toml --only frozen --out build/so_slice_eco_frozen``.
 
 The netlist change
 ------------------
@@ -90,7 +90,7 @@ others     PASS   placement, grid, size, structure, crossings, design, parasitic
                   exceptions, constrained, clocks, sdc, macros, power, ir, bench, coverage, mutants, goals
 ========== ====== ==========================================================================================
 
-The router in the ECO's session reported no violation, so it does not see corner spacing between its new wires and the held nets' fixed shapes. The flow's own route stage, which routes every net, left none in the first revision, but it took 16 GB on 8 threads there, and the ECO's first attempt at a whole route reached 13.5 GB. The gate-level miss of the registers run comes with the synthesized netlist of the patched RTL too, so it does not come from the ECO's edits; the RTL bench passes the same run.
+The router in the ECO's session reported no violation, so it does not see corner spacing between its new wires and the held nets' fixed shapes. A variant outside the committed stage left the other nets as ordinary routed nets, only without their guides: the router then took them all into its first pass again and reached 9.2 GB at 10% of it, so it was stopped. The flow's own route stage, which routes every net, left none in the first revision, but it took 16 GB on 8 threads there, and the ECO's first attempt at a whole route reached 13.5 GB. The gate-level miss of the registers run comes with the synthesized netlist of the patched RTL too, so it does not come from the ECO's edits; the RTL bench passes the same run.
 
 Open
 ----
