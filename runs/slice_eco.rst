@@ -3,7 +3,7 @@ Slice: the second revision as a physical ECO
 
 The second revision's slice logic (the replay drop at the check stage and at the bypass, the write enable that a replayed bypass clears, and the `sts_replay` register and output) was built as netlist edits on the first revision's final slice database, by the new stage ``make slice-eco`` (flow/slice/eco_rev2.tcl). The start is the database of the record "Slice rebuilt with buffered scan outputs: SIGNOFF PASS", byte for byte as the release build left it. The stage takes 20 spare cells and 7 new cells, moves no cell of the start, and routes only the 60 nets whose pins changed.
 
-Runs: ``make slice-eco slice-eco-report ECO_SLICE_CORES=4 NUM_CORES=1`` (edits and route 6 min on 4 threads, final report 2 min, GDS merge, views and synthesis of the patched RTL on one thread each, 12 min in all), ``make eco-count ECO_COUNT_LEVEL=slice ECO_COUNT_BEFORE=build/slice/final.odb ECO_COUNT_AFTER=build/slice_eco/final.odb``, ``make report-run LEVEL=slice STAGE=final`` for the first revision's figures, ``signoff run signoff/slice_eco.toml -j 4 --out build/so_slice_eco`` (33 min), and after the change of [frozen] below ``signoff run signoff/slice_eco.toml --only frozen --out build/so_slice_eco_frozen``.
+Runs: ``make slice-eco slice-eco-report ECO_SLICE_CORES=4 NUM_CORES=1`` (edits and route 6 min on 4 threads, final report 2 min, GDS merge, views and synthesis of the patched RTL on one thread each, 12 min in all), ``make eco-count ECO_COUNT_LEVEL=slice ECO_COUNT_BEFORE=build/slice/final.odb ECO_COUNT_AFTER=build/slice_eco/final.odb``, ``make report-run LEVEL=slice STAGE=final`` for the first revision's figures, ``signoff run signoff/slice_eco.toml -j 4 --out build/so_slice_eco`` (33 min), and the same run again (30 min) after the change of [frozen] below.
 
 The netlist change
 ------------------
@@ -65,7 +65,7 @@ The first revision's sign-off figures are those of the record "Slice rebuilt wit
 Sign-off
 --------
 
-The run ended ``SIGNOFF FAIL slice_eco (not signed off): 23 passed; failed: gatesim, equiv, frozen, routing, drc, record``.
+The last run ended ``SIGNOFF FAIL slice_eco (not signed off): 24 passed; failed: gatesim, equiv, routing, drc, record``. The first had failed frozen as well, and every other result was the same in both.
 
 ========== ====== ==========================================================================================
 check      result what it read
@@ -75,8 +75,8 @@ rtl        PASS   the ECO's netlist against the patched RTL; 245 of 20,482 compa
 equiv      ERROR  the ECO's netlist against the synthesis of the patched RTL: 8 of 6,486 registers undecided
                   (`u_check.stage_data[114]`, `[130]`, `[134]`, `[136]`, `[178]` and 3 more), all behind the
                   data words' correction, which the ECO does not touch; every other register is proved
-frozen     FAIL   passed on every kept view, but [frozen] listed the 27 taken and new cells, which move
-                  nothing that it keeps; with only `sts_replay` listed, the check alone passes (6 of 6)
+frozen     PASS   6 of 6, with only `sts_replay` excepted; in the first run [frozen] also listed the 27
+                  taken and new cells, which move nothing that it keeps, and failed on them
 routing    FAIL   22 corner-spacing markers (M2 2, M3 20), each between a net that the ECO routed and a
                   held net, for example `_1113_` and `_1361_` at (13.889, 46.503) um
 drc        FAIL   3 M3.S.6 corner-to-corner markers in the 36 of 153 windows that the deck ran on, at the
@@ -98,5 +98,5 @@ Open
 * Routing and DRC: the 22 corner-spacing markers between the ECO's wires and the held nets. The new routes must be made by a router that checks them against fixed shapes, or the whole slice routed again in the flow's route stage with the memory for it.
 * Equivalence with the synthesis of the patched RTL: 8 undecided registers behind the data correction. The rtl check proves the same netlist against the RTL (245 points by random cycles).
 * Gate-level simulation: test=registers (LATE_COUNT 41 against 43) on both netlists.
-* The run is not recorded in runs/signoff.csv (no --record), and the full run was made with the earlier [frozen] list; only frozen was run again with the committed one.
+* The run is not recorded in runs/signoff.csv (no --record).
 * Not checked here: the scan chains' shift with the flop taken (scan-check), flat timing with the top, and the top's own second revision, which takes `sts_replay` from each slice.
