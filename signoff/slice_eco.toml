@@ -38,29 +38,34 @@ name = "sts_replay"
 modes = ["func"]
 output_ns = [0.0, 0.650]
 
-# layout of the second revision: [files] (synth, odb, gds) goes here once the
-# patched slice has a database
+# the second revision's netlist, layout and the patched RTL's synthesis, from
+# make slice-eco
+[files]
+synth = "build/slice_eco/synth.v"
+odb = "build/slice_eco/final.odb"
+gds = "build/slice_eco/final.gds"
 
-# The first revision's routed slice is the start. The patch takes the spare
-# cells beside the check stage, and the new output sts_replay takes the free
-# place on the west edge. Cells that the patch removes or resizes in that
-# database are added under except when they are known.
+# The first revision's routed slice is the start. The patch takes 19 spare
+# gates beside the check stage and one spare scan flop, all where they were
+# placed, and adds seven cells for the bypass's replay compare beside the
+# operand entry select, into the room of filler cells; no cell of the start
+# moves or goes. Only the new output is a change that the kept views see.
+# make eco-count lists every cell taken or added.
 [frozen]
 start = "build/slice/final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-  "spare_*",     # gates and one scan flop of the mask compare, fold enable, write enable and sts_replay
-  "sts_replay",  # the second revision's output, at its reserved place
+  "sts_replay",  # the second revision's output, at the place that the floorplan reserved for it
 ]
-reason = "the second revision's replay drop is built from the spare cells placed for it, and its status output takes the pin place reserved for it"
+reason = "the second revision adds the status output sts_replay on the west edge, at the M4 place kept free for it"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/slice_func.sdc"]
+sdc = ["constraints/slice_eco_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/slice_shift.sdc"]
+sdc = ["constraints/slice_eco_shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
