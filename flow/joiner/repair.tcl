@@ -202,7 +202,26 @@ proc route_half_way {net from to} {
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
+# A miss on a net of several loads gets its driver one drive strength larger,
+# of the same function and flavour. In the release run the ECO's new routes
+# left the select of slice 4's broadcast at 321.4 ps on ten loads.
+proc larger_cell {master} {
+  if {![regexp {^(.+)x([0-9]+)([a-z]*)_ASAP7_75t_([A-Z]+)$} $master -> base size suffix flavour]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {[regexp "^${base}x(\[0-9\]+)(\[a-z\]*)_ASAP7_75t_$flavour\$" $name -> other other_suffix]
+        && $other > $size && ($best eq "" || $other < [lindex $best 0])} {
+      set best [list $other $name]
+    }
+  }
+  return [lindex $best 1]
+}
+
 set repeaters 0
+set resized_drivers {}
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
     continue
@@ -210,6 +229,22 @@ foreach line [split $slew_report "\n"] {
   set net [get_nets -of_objects [get_pins $pin_name]]
   set driver [get_pins -of_objects $net -filter "direction == output"]
   set pin [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $driver] == 1 && [llength $pin] > 1 && ![llength [get_ports -quiet -of_objects $net]]} {
+    set driver_cell [get_cells -of_objects $driver]
+    set driver_name [get_full_name $driver_cell]
+    if {$driver_name in $resized_drivers} {
+      continue
+    }
+    set master [get_property $driver_cell ref_name]
+    set larger [larger_cell $master]
+    if {$larger eq "" || ![change_cell $driver_name $master $larger]} {
+      utl::error FLW 1069 "slew miss at $pin_name on a net of [llength $pin] loads, and its driver $driver_name ($master) has no larger size"
+    }
+    touch_nets [db_inst $driver_name]
+    lappend resized_drivers $driver_name
+    utl::info FLW 1070 "slew miss at $pin_name on a net of [llength $pin] loads: $driver_name from $master to $larger"
+    continue
+  }
   if {[llength $driver] != 1 || [llength $pin] != 1 || [llength [get_ports -quiet -of_objects $net]]} {
     utl::error FLW 1065 "slew miss at $pin_name on a net that is not one driver and one load"
   }
