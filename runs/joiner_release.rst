@@ -1,5 +1,5 @@
 First revision: flat timing by sign-off's reference, and the release run
-=======================================================================
+========================================================================
 
 Run 22 (record "Top: hold across the hierarchy mended in the ECO stage") passed the top's whole sign-off, while flat timing missed setup at SS on six paths from input ports and hold at FF on one register. This record covers the change of flat timing's port reference, the two ECO changes that followed from what it then showed, flat timing in shift mode, and the release run of the first revision.
 
@@ -61,3 +61,106 @@ Run 23 ran the ECO stage's steps up to its global route on a copy of run 22's bu
    [INFO FLW-1011] 4246 new or resized cells
 
 Fourteen chains were lengthened and none was refused for setup; run 22 had 1,168 chains of 2,972 cells and 4,175 new or resized cells.
+
+Release run (run 24)
+--------------------
+
+The release run was made in a fresh clone with an empty build folder, in two parts. ``make slice-files slice-views joiner-route NUM_CORES=8`` built the slice and the top up to the top's detailed route at commit b3541ee (07:00 to 10:06; the slice's final netlist and DEF came out byte for byte as run 21's). ``make signoff NUM_CORES=8 SIGNOFF_FLAGS="-j 10 --record" SLICE_SIGNOFF_FLAGS="-j 4 --record"`` then ran in the same clone, and every stage up to the top's route was skipped as built from unchanged inputs. No single command ran from the empty folder to the end at one commit.
+
+The first start of ``make signoff`` (commit a15c821, 10:07) ran the ECO stage as run 23 did and the threshold swaps, and stopped in the repair stage on a slew miss that its rules did not cover::
+
+   g_slice[4].u_select/_3466_/A          320.00  321.42   -1.42 (VIOLATED)
+   [ERROR FLW-1065] slew miss at g_slice[4].u_select/_3466_/A on a net that is not one driver and one load
+
+The select of slice 4's broadcast drives ten loads, each 0.05 to 1.42 ps over the limit at SS. The repair stage now gives the driver of such a net one drive strength more, of the same function and flavour (FLW-1070), and the target was started again at commit b340b89 (12:21), which left every stage up to the swaps as built.
+
+Its stages, at 8 threads (14 for the ECO's detailed route)::
+
+   [INFO FLW-1047] 39 repeaters on paths from input ports into the slices
+   [INFO FLW-1021] 1191 hold chains across the hierarchy, 3007 cells, 0 endpoints left
+   [INFO DRT-0267] cpu time = 11:43:13, elapsed time = 01:11:10, memory = 23398.18 (MB), peak = 26901.72 (MB)
+   [INFO FLW-1036] SLVT share 23.51%, 76 cells swapped slower for hold
+   [INFO FLW-1070] slew miss at g_slice[4].u_select/_3466_/A on a net of 123 loads: g_slice[4].u_select/place8790 from BUFx10_ASAP7_75t_L to BUFx12_ASAP7_75t_L
+   [INFO FLW-1066] slew miss at wire10699/A: repeater repair_slew_0 at 147.897 60.363
+   [INFO FLW-1059] 12 nets routed again
+
+The ECO's route took 1 h 11 min against run 22's 44 min, beside the slice's sign-off run and another engineer's runs, and ended with 0 violations.
+
+The sign-off command::
+
+   SIGNOFF PASS slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS joiner: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Figures of sign-off's reports (the top's functional mode; shift setup at SS +5.0 ns, hold as in functional mode):
+
+========================== ====================== ======================
+check                      run 22                 run 24, release
+========================== ====================== ======================
+setup at SS / TT / FF (ps) +1.1 / +71.0 / +100.0  +15.1 / +70.4 / +99.5
+hold at SS / TT / FF (ps)  +10.7 / +15.3 / +6.4   +16.0 / +15.3 / +5.8
+clock slew at TT           55.8 ps                53.8 ps
+port-register skew         47.1 ps                45.1 ps
+routing, drc, lvs          pass                   pass
+static IR drop             2.24%                  2.24%
+cell area                  8,945.9 um2            8,954.1 um2
+placed cells               72,210                 72,246
+power                      484.0 mW               484.0 mW
+slice setup SS / hold FF   +27.1 / +5.4 ps (r21)  +27.1 / +5.4 ps
+========================== ====================== ======================
+
+Setup at SS rose from +1.1 to +15.1 ps: the path that set it in run 22, ``scan_in[30]`` into slice 7, left the worst ten with its repeaters made BUFx12f. The ten worst paths of sign-off's reports, by class (``u_axil`` is the AXI4-Lite slave, ``u_registers`` the configuration and status registers)::
+
+   setup at SS                                                                        class
+   15.1  u_axil.write_address[6] -> u_registers/slice_enable[7]                        top registers
+   16.9  axil_awvalid -> axil_arready                                                  port
+   23.4  axil_awvalid -> axil_awready                                                  port
+   23.5  axil_awvalid -> axil_wready                                                   port
+   25.9  u_axil.write_address[6] -> u_registers/timeout_scale[1]                       top registers
+   27.3  u_axil.write_address[6] -> u_registers/slice_enable[1]                        top registers
+   28.5  plane_valid[3] -> g_plane[3].u_port.u_head_gate.u_icg                         port, clock gate
+   29.3  u_axil.write_address[6] -> u_registers/inject_slice[2]                        top registers
+   32.7  rst_n -> u_reset.axil_open                                                    port
+   548.8 u_registers/inject_error[0] -> u_axil.axil_rdata[0]                           top registers
+
+   hold at FF
+   5.8   g_plane[3].u_port.out_data[36] -> u_crossbar/g_beat[3].data[36]               crossbar
+   5.9   g_plane[0].u_port.out_data[81] -> u_crossbar/g_beat[0].data[81]               crossbar
+   6.1   g_plane[0].u_port.out_data[56] -> u_crossbar/g_beat[0].data[56]               crossbar
+   7.3   g_plane[0].u_port.out_data[128] -> u_crossbar/g_beat[0].data[128]             crossbar
+   7.3   g_plane[0].u_port.out_data[102] -> u_crossbar/g_beat[0].data[102]             crossbar
+   11.2  axil_wvalid -> u_axil.idle                                                    port
+   11.4  u_axil.write_data[10] -> u_axil.write_data[8]                                 top registers
+   11.6  u_axil.axil_rdata[1] -> u_axil.axil_rdata[7]                                  top registers
+   11.7  u_axil.write_address[9] -> u_axil.read_address[6]                             top registers
+   11.7  axil_wdata[4] -> u_axil.write_data[4]                                         port
+
+The reports list ten paths for each check, across both clocks, so the tenth setup path (548.8 ps) is the first of the ``aclk`` group's reads. No path between a slice and the top, of the broadcast or of the merge levels is among them at the top's sign-off; across the hierarchy the flat run below judges those.
+
+Cells, against the estimates of the requirements and the sizes that the specification corrected after the first synthesis (Cross-plane reduction joiner, section First synthesis):
+
+========== ============ ============ ================ ==============
+level      estimate     planned      first synthesis  placed, run 24
+========== ============ ============ ================ ==============
+slice      26,000       43,000       43,346           45,900
+top        18,000       47,000       46,690           72,246
+all levels 226,000      -            -                439,446 (72,246 and 8 x 45,900)
+========== ============ ============ ================ ==============
+
+The project's own checks of the release target, on the final databases:
+
+========================================= ======================================================================
+check                                     result
+========================================= ======================================================================
+scan shift, both levels                   slice 4 of 4, top 37 of 37 chains shift; the cut chain fails as it must
+four-state                                0 of 400 cycles with a control output unknown; the bad case 365
+targets                                   slice utilization 53.39%, channels 12.000 um, SLVT 19.9% and 23.5%,
+                                          port-register skew at SS 32.4 ps (slice), 23.2 ps (top, clk) and
+                                          1.5 ps (top, aclk); each bad case refused
+flat timing, func, SS / FF                setup +12.2 / +99.5 ps, hold +16.0 / +4.9 ps, references 0.00 ps off
+flat timing, shift, SS / FF               setup +5,001.2 / +5,336.5 ps, hold +16.0 / +4.9 ps
+flat timing, bad case                     one slice's parasitics left out: fails as it must
+floorplan and placement, both levels      slice and top: 0 failed, placement and supplies pass; both bad cases refused
+hand-off views, both levels               written and checked; the empty-view case fails as it must
+========================================= ======================================================================
+
+Flat hold at FF passes by 4.9 ps. The ECO chains for 10 ps across the hierarchy, and the threshold swaps, the repair stage and the final extraction take about half of that margin.

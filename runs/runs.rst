@@ -40,6 +40,9 @@ top route 18, repair        routed    +0.2     0        +2.9      -         0   
 top route 20, flat holds    routed    +0.2     0        +5.3      -         0     8,927        joiner_flat_hold.rst
 top route 21, release       routed    -7.9     -20.4    +5.8      -         0     8,864        joiner_flat_hold.rst
 top route 22, tree moves    routed    +1.1     0        +6.4      -         0     8,946        joiner_flat_hold.rst
+top ECO 23, trial           grt       -        -        -         -         -     -            joiner_release.rst
+slice route 24, release     routed    +27.1    0        +5.4      -         0     6,533        joiner_release.rst
+top route 24, release       routed    +15.1    0        +5.8      -         0     8,954          joiner_release.rst
 slice ECO, second revision  routed    +24.1    0        +3.5      -         0     6,534        slice_eco.rst
 =========================== ========= ======== ======== ========= ========= ===== ============ ====================
 

@@ -1,18 +1,18 @@
 name,figure,value
 joiner,bench_egress_gbps,230.4
 joiner,bench_latency_cycles,15
-joiner,cell_area_um2,8945.94
+joiner,cell_area_um2,8954.07
 joiner,core_area_um2,210663
 joiner,die_area_um2,212943
 joiner,excepted_endpoints,0
 joiner,exceptions,2
-joiner,hold_slack_ns,0.00639
+joiner,hold_slack_ns,0.005826
 joiner,period_ns,1.111
-joiner,power_mw,483.991
-joiner,setup_slack_ns,0.001096
+joiner,power_mw,483.998
+joiner,setup_slack_ns,0.015069
 joiner,synth_cells,46690
 joiner,timed_endpoints,36498
-joiner,wire_length_um,1.65962e+06
+joiner,wire_length_um,1.6598e+06
 slice,bench_egress_gbps,230.4
 slice,bench_latency_cycles,15
 slice,cell_area_um2,6533.46

@@ -4,7 +4,9 @@ The cross-plane reduction joiner of a four-plane AI NIC. It adds the FP32 partia
 
 ![routed top](runs/joiner_route.png)
 
-This revision is not signed off, since the project's own flat timing across the hierarchy still fails. The slice passes its whole sign-off run (SIGNOFF PASS, record "Slice rebuilt with buffered scan outputs: SIGNOFF PASS" in runs/; again in run 21, the release run at commit 313de67). The top passes its whole sign-off run on run 22's database (SIGNOFF PASS, record "Top: hold across the hierarchy mended in the ECO stage", run 22): setup +1.1 ps at SS, hold +6.4 ps at FF, with electrical, clocks, routing, DRC, LVS and IR passing. Run 22 was built from the ECO stage on in the clone of run 21's release run, with the ECO's buffer-tree moves and the corrected threshold swaps, not by a whole `make signoff` from an empty build folder. Its flat timing misses hold on 1 endpoint at FF (-0.2 ps) and setup at SS on 6 paths from input ports (-49.9 ps), none between registers: flat timing counts input delays from the mean clock arrival over the slices' registers too, while the top's sign-off, where these paths pass, takes the top's own. Every miss is listed in signoff/pending. The RTL is frozen at commit 92a6a95 (Cross-plane reduction joiner, section RTL freeze).
+Status at commit b340b89 (release run 24, record "First revision: flat timing by sign-off's reference, and the release run"): the first revision passes the sign-off command at both levels and every own check of the release target. The slice gives SIGNOFF PASS, the top SIGNOFF PASS, and flat timing across the hierarchy passes in both modes at SS and FF (setup +12.2 ps and hold +16.0 ps at SS, setup +99.5 ps and hold +4.9 ps at FF in functional mode). The run was made in two parts in one fresh clone: the build up to the top's detailed route from an empty build folder at b3541ee, then `make signoff` at b340b89, which found those stages' inputs unchanged and skipped them. No single command ran from an empty folder to the end at one commit. The RTL is frozen at commit 92a6a95 (Cross-plane reduction joiner, section RTL freeze).
+
+The second revision (replayed beats dropped, Cross-plane reduction joiner, section Second revision) is not signed off. Its specification, reference model, protocol models, RTL and testbench patches (eco/) and the slice's physical ECO exist; the second-revision testbench passes at both levels. The slice ECO misses routing and DRC (22 corner spacings against held wires), equivalence (8 undecided registers) and one gate-level run, and the top's physical ECO is not yet written. Every miss is listed in signoff/pending.
 
 ## Targets and results
 
@@ -18,19 +20,22 @@ This revision is not signed off, since the project's own flat timing across the 
 | setup WNS at SS after placement, slice | -55 ps or better | +91.0 ps | `make slice-report` | e059284 |
 | setup WNS at SS after placement, top | -55 ps or better | +23.0 ps | `make joiner-report` | 6932617 |
 | hold after placement at FF, ideal clocks (slice / top) | 0 or better | -12.4 ps / +2.7 ps | `make slice-report joiner-report` | 6932617 |
-| slice utilization | 53% | 53.39% placed | `make target-run LEVEL=slice target_stage=6_final` | d90bd97 |
-| channels between slices | at most 12 um | 12.0 um | `make target-run LEVEL=joiner` | 6932617 |
-| SLVT share of cells (slice / top) | at most 32% | 19.9% routed / 23.5% routed (run 22) | `make target-run target_stage=6_final` | d90bd97 / aaa9053 |
-| scan chains (slice / top) | 4 per slice, own chains at the top | 4 of 1,621 to 1,622 / 32 of 1,621 to 1,622 through the slices, 4 of 1,921 to 1,922 and 1 of 78; all 37 shift (run 22) | `make scan-check` | 6932617 / aaa9053 |
-| control outputs known after reset (four-state) | none unknown | 0 of 400 cycles | `make x-check` | e059284 |
+| slice utilization | 53% | 53.39% placed (run 24) | `make target-checks` | b340b89 |
+| channels between slices | at most 12 um | 12.0 um (run 24) | `make target-checks` | b340b89 |
+| SLVT share of cells (slice / top) | at most 32% | 19.9% / 23.5% routed (run 24) | `make target-checks` | b340b89 |
+| scan chains (slice / top) | 4 per slice, own chains at the top | 4 of 1,621 to 1,622 / 32 of 1,621 to 1,622 through the slices, 4 of 1,921 to 1,922 and 1 of 78; all 37 shift, the cut chain fails (run 24) | `make scan-check` | b340b89 |
+| control outputs known after reset (four-state) | none unknown | 0 of 400 cycles; the bad case has 365 (run 24) | `make x-check x-check-cases` | b340b89 |
 | cells at first synthesis (slice / top) | 26,000 / 18,000 estimated | 43,351 / 46,605 | `make slice-synth joiner-synth` | c99e9f5 |
-| setup at SS and hold at FF, routed, with parasitics (slice) | 0 or better | +27.1 ps / +5.4 ps | `signoff run signoff/slice.toml` | d90bd97 |
-| setup at SS and hold at FF, routed, with parasitics (top) | 0 or better | +1.1 ps / +6.4 ps (SS hold +10.7 ps), run 22 | `signoff run signoff/joiner.toml` | aaa9053 |
-| setup at SS and hold at FF across the hierarchy (flat) | 0 or better | -49.9 ps on 6, all from input ports, none between registers / -0.2 ps on 1, SS hold +10.7 ps, run 22 (open; run 21: SS setup -54.8 ps on 23, FF hold -27.5 ps on 293) | `make flat-run` for each corner | aaa9053 |
-| skew at port registers (slice / top) | at most 55.6 ps | 44.1 ps / 25.4 ps at SS, 47.1 ps at sign-off's worst corner (run 22) | `signoff run`, `make target-run` | d90bd97 / aaa9053 |
-| static IR drop (slice / top) | 0.5% / 2.5% | VDD 0.452%, VSS 0.445% / worst rail 2.24% (run 22) | `signoff run` | d90bd97 / aaa9053 |
-| DRC, LVS, antennas (slice / top) | clean | clean (the kit has no antenna rules) / clean (run 22) | `signoff run` | d90bd97 / aaa9053 |
-| sign-off (slice / top) | SIGNOFF PASS | SIGNOFF PASS (again in run 21) / SIGNOFF PASS on run 22's database; flat timing, the project's own check, open | `make signoff` / `signoff run signoff/joiner.toml` | d90bd97, 313de67 / aaa9053 |
+| placed cells (slice / top) | 26,000 / 18,000 estimated; 43,000 / 47,000 planned from the first synthesis | 45,900 / 72,246 (run 24) | `signoff run` | b340b89 |
+| second revision: testbench (slice / top) | every run passes | 12 of 12 / 12 of 12, 230.4 Gb/s, 15 cycles | `signoff run signoff/{slice,joiner}_eco.toml --only bench` | 531c48b |
+| second revision: cells added or moved (slice / top) | at most 200 / 20 | 27 (7 new, 20 spares, 0 moved) / not built | `make eco-count` | 22caaa1 |
+| setup at SS and hold at FF, routed, with parasitics (slice) | 0 or better | +27.1 ps / +5.4 ps (run 24) | `signoff run signoff/slice.toml` | b340b89 |
+| setup at SS and hold at FF, routed, with parasitics (top) | 0 or better | +15.1 ps / +5.8 ps (SS hold +16.0 ps; run 22: +1.1 / +6.4 ps), run 24 | `signoff run signoff/joiner.toml` | b340b89 |
+| setup and hold across the hierarchy (flat), func / shift | 0 or better | SS +12.2 / +16.0 ps, FF +99.5 / +4.9 ps; shift SS +5,001.2 / +16.0 ps, FF +5,336.5 / +4.9 ps (run 24; run 22 by its old reference: SS setup -49.9 ps on 6, FF hold -0.2 ps on 1) | `make flat-timing` | b340b89 |
+| skew at port registers (slice / top) | at most 55.6 ps | 44.1 ps / 45.1 ps at sign-off's worst corner; 32.4 ps / 23.2 ps at SS by the own check (run 24) | `signoff run`, `make target-checks` | b340b89 |
+| static IR drop (slice / top) | 0.5% / 2.5% | 0.452% / 2.24% (run 24) | `signoff run` | b340b89 |
+| DRC, LVS, antennas (slice / top) | clean | clean (the kit has no antenna rules) / pass (run 24) | `signoff run` | b340b89 |
+| sign-off (slice / top) | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS (run 24) | `make signoff` | b340b89 |
 
 
 ## Layout
