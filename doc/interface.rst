@@ -102,12 +102,12 @@ address name               access reset      fields
 
 Unlisted bits read as 0. The counters are 32 bits wide, wrap, and count every event of every slice, up to eight in one cycle. A STATUS bit is set by any slice's event and cleared by writing 1 to it.
 
-Error injection flips bits of the codeword that a selected slice writes back, after the check bits are computed, on every write while the bit is set. A one-bit data error flips bit 5 of data word 0, a two-bit data error flips bits 5 and 6. A one-bit tag error flips bit 0 of the stored tag, a two-bit tag error flips bits 0 and 1. The copy of the tag is not touched.
+Error injection flips bits of the codeword that a selected slice writes back, after the check bits are computed, on every write while the bit is set. A one-bit data error flips bit 5 of data word 0, a two-bit data error flips bits 5 and 6. When both bits of a pair are set, the two-bit error is written. A one-bit tag error flips bit 0 of the stored tag, a two-bit tag error flips bits 0 and 1. The copy of the tag is not touched.
 
 AXI4-Lite transfers
 ~~~~~~~~~~~~~~~~~~~
 
-The slave handles one transfer at a time. A write is accepted on the edge where `awvalid` and `wvalid` are both high and the slave is idle, and `awready` and `wready` are asserted together for that edge. A read is accepted when `arvalid` is high and the slave is idle, and a write wins when both arrive together. The write reaches its register on the next `clk` edge, and `bvalid` rises one `aclk` cycle after acceptance. `rdata` is sampled from the register one `aclk` cycle after acceptance, and `rvalid` rises with it.
+The slave handles one transfer at a time. A write is accepted on the edge where `awvalid` and `wvalid` are both high and the slave is idle, and `awready` and `wready` are asserted together for that edge. A read is accepted when `arvalid` is high and the slave is idle, and a write wins when both arrive together. The write reaches its register on the next `clk` edge, and `bvalid` rises one `aclk` cycle after acceptance. `rdata` is sampled from the register one `aclk` cycle after acceptance, and `rvalid` rises with it. The slave is idle again from the edge on which its response is taken, so a waiting request is accepted on the next `aclk` edge.
 
 The write strobe is stretched over one `aclk` cycle, which is two `clk` cycles, so the `clk` side acts on its rising edge only. Each accepted write therefore acts on its register for exactly one `clk` cycle.
 
@@ -130,11 +130,11 @@ Where requests meet
 
 **Status event against its clear.** When an event and a write of 1 to its STATUS bit reach the register in the same `clk` cycle, the bit stays set.
 
-**AXI4-Lite access against either reset.** No AXI4-Lite transfer is accepted while `aresetn` is asserted, or while the `rst_n` sequence has closed the slave, from one cycle after the pin register sees `rst_n` low until the registers are released and the slave reopens. An access in the first cycle in which the slave is open again is accepted and acts normally. A transfer accepted before a reset reaches its register before the register enters reset.
+**AXI4-Lite access against either reset.** No AXI4-Lite transfer is accepted while `aresetn` is asserted, or while the `rst_n` sequence has closed the slave, from one cycle after the pin register sees `rst_n` low until the registers are released and the slave reopens. An access in the first cycle in which the slave is open again is accepted and acts normally. After `aresetn` is released, the slave accepts no transfer before the second `aclk` edge after the first edge that samples `aresetn` high, and takes a waiting request on that edge. A transfer accepted before a reset reaches its register before the register enters reset.
 
 **Plane ports against reset.** `plane_ready` is low from one cycle after the pin register sees `rst_n` low until after the slices have left reset. Beats accepted before that are discarded by the reset.
 
-**Host stall.** While `host_ready` is low the egress fills, then the slices' output buffers, and then the slice pipelines hold. No row is lost or sent twice, and no slot ages while the stall lasts.
+**Host stall.** While `host_ready` is low the egress fills, then the slices' output buffers, and then the slice pipelines hold. No row is lost or sent twice, and slot ages stop while any slice holds a row that the egress cannot take or a plane's head beat waits for a credit, so a row whose missing beat is held inside the block does not time out.
 
 The following entries hold for the second revision only.
 

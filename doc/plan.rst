@@ -83,7 +83,7 @@ The slice keeps a row buffer for each of its 128 slots in five `fakeregfile_128x
 #. *Eviction.* A slot chosen by the timeout scan issues a read.
 #. *Read.* The oldest window beat whose slot has no operation in flight (read stage, check stage or stages 1 to 4), and no older beat of its own slot in the window, issues a read.
 
-A bypass and a read can both issue in one cycle. Because the bypass takes stage 1, the operation in the check stage, if there is one, holds for that cycle, and the read stage and the macros' output hold with it (the macros keep their read data while their read enable is low). The check stage holds even when its operation is a drop, so at most one window entry is freed in a cycle. The read stage holds whenever the check stage holds, even when it is empty, and no new read issues in that cycle.
+A bypass and a read can both issue in one cycle. Because the bypass takes stage 1, the operation in the check stage, if there is one, holds for that cycle, and the read stage and the macros' output hold with it (the macros keep their read data while their read enable is low). The check stage holds even when its operation is a drop, so at most one window entry is freed in a cycle. The read stage holds whenever the check stage holds, even when the read stage is empty, and no new read issues in that cycle. When the check stage is empty, nothing holds, and a read can issue beside the bypass.
 
 When `cfg_enable` is low, no read, eviction or bypass issues. The bypass sees the enable one cycle later than the read does, because its select is registered.
 
@@ -154,7 +154,7 @@ Latency and throughput
 
 A lone beat takes 12 cycles from acceptance to the host output register. A beat accepted d cycles after its row predecessor, with 1 <= d <= 6, waits for the predecessor's bypass slot and leaves at 16 - d cycles, so the worst case without contention is 15 cycles (d = 1), one in hand against the budget of 16. From d = 7 on, the predecessor's write has landed and the beat takes the read path in 12 cycles. Contention means another beat waiting ahead at the crossbar, the window or the egress, or a row predecessor that itself waited.
 
-With `LANES` = 4 each operation takes the lanes for two cycles, first the low half of the row and then the high half, so a lone beat takes 13 cycles, a slice issues at most one operation every other cycle, and the bypass comes five cycles after the predecessor instead of four. Stage 1 is reserved for a bypass when stage 3 holds an operation that keeps its slot open and a beat of its sequence number is waiting. A beat that reaches the window on the edge of the reservation misses the bypass and reads the row after the write-back.
+With `LANES` = 4 each operation takes the lanes for two cycles, first the low half of the row and then the high half, so a lone beat takes 13 cycles, a slice issues at most one operation every other cycle, and the bypass comes five cycles after the predecessor instead of four. An operation that enters stage 1 on edge S stays there two cycles, is in stage 4 on S + 4 and writes back on S + 5. A beat of its row that is in the window by S + 4 enters stage 1 by the bypass on S + 5, and stage 1 is kept free on S + 4 for one that is in the window by S + 3. A beat that reaches the window on S + 4 reads the row after the write-back instead when another operation enters stage 1 on S + 4.
 
 Each slice folds one beat per cycle, the block takes four plane beats per cycle when they fall in different slices, and the egress returns one row per cycle: 256 bits at 900 MHz is 230.4 Gb/s against the planes' 200 Gb/s.
 
