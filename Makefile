@@ -459,21 +459,25 @@ flat-run:
 # views for chip integration at each level, in $(HANDOFF_DIR)/LEVEL; the
 # layout, netlist and parasitics are the flow's own, written beside the final
 # database under its name, and the second revision names its own databases,
-# slice views and folder
+# slice views, mode constraints and folder
 HANDOFF_DIR ?= $(build)/handoff
 HANDOFF_SLICE_ODB ?= $(call results,slice)/6_final.odb
 HANDOFF_JOINER_ODB ?= $(call results,joiner)/6_final.odb
 HANDOFF_SLICE_VIEWS ?= $(views)
+HANDOFF_SLICE_SDC ?= constraints/slice
+HANDOFF_JOINER_SDC ?= constraints/joiner
 handoff_corners := slow typical fast
 handoff_modes := func shift
 handoff_odb.slice = $(HANDOFF_SLICE_ODB)
 handoff_odb.joiner = $(HANDOFF_JOINER_ODB)
+handoff_sdc.slice = $(HANDOFF_SLICE_SDC)
+handoff_sdc.joiner = $(HANDOFF_JOINER_SDC)
 handoff_design.slice := joiner_slice
 handoff_design.joiner := joiner
 handoff_views = $(addprefix $(1)/$(handoff_design.$(2)),.gds .lef .v \
   $(foreach corner,$(handoff_corners),_$(corner).lib _$(corner).spef) $(foreach mode,$(handoff_modes),_$(mode).sdc))
 handoff_inputs = $(foreach extension,odb gds v spef,$(basename $(handoff_odb.$(1))).$(extension)) \
-  $(foreach mode,$(handoff_modes),constraints/$(1)_$(mode).sdc) flow/common/handoff_sdc.tcl \
+  $(foreach mode,$(handoff_modes),$(handoff_sdc.$(1))_$(mode).sdc) $(foreach mode,$(handoff_modes),constraints/$(1)_$(mode).sdc) flow/common/handoff_sdc.tcl \
   $(HANDOFF_SLICE_VIEWS)/joiner_slice.lef $(foreach corner,$(handoff_corners),$(HANDOFF_SLICE_VIEWS)/joiner_slice_$(corner).lib)
 
 .PHONY: handoff handoff-slice handoff-joiner handoff-run handoff-check handoff-case
@@ -510,12 +514,20 @@ handoff-run:
 
 	for mode in $(handoff_modes); do \
 	  $(call handoff_time,sdc_$$mode) $(call orfs,$(LEVEL)) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) \
-	    ODB_FILE=$(handoff_odb.$(LEVEL)) SPEF_FILE=$(handoff_stem).spef MODE_SDC=$(CURDIR)/constraints/$(LEVEL)_$$mode.sdc \
+	    ODB_FILE=$(handoff_odb.$(LEVEL)) SPEF_FILE=$(handoff_stem).spef MODE_SDC=$(abspath $(handoff_sdc.$(LEVEL)))_$$mode.sdc \
 	    HANDOFF_SDC=$(handoff_name)_$$mode.sdc run RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl \
 	    RUN_LOG_NAME_STEM=handoff_sdc_$$mode > $(handoff_work)/sdc_$$mode.log 2>&1 || { tail -n 20 $(handoff_work)/sdc_$$mode.log; exit 1; }; \
 	done
 	cat $(handoff_work)/resources.txt
 	$(MAKE) --no-print-directory handoff-check
+
+# the second revision's slice, from its ECO database and views, with the
+# constraints that carry the budget of sts_replay; its top has no database yet
+.PHONY: handoff-eco
+handoff-eco: slice-eco
+	$(MAKE) --no-print-directory handoff-slice HANDOFF_DIR=$(build)/handoff_eco \
+	  HANDOFF_SLICE_ODB=$(eco_slice_results)/6_final.odb HANDOFF_SLICE_VIEWS=$(eco_slice_views) \
+	  HANDOFF_SLICE_SDC=constraints/slice_eco
 
 # the slice's timing views are those that the top was built with
 .PHONY: handoff-slice-timing handoff-joiner-timing
@@ -529,7 +541,7 @@ handoff-slice-timing:
 # constraints without port drivers, which write_timing_model would count into
 # every arc; the abstract is written in every session, the last one stays
 handoff-joiner-timing:
-	sed '/set_driving_cell/d' constraints/joiner_func.sdc > $(handoff_work)/timing_view.sdc
+	sed '/set_driving_cell/d' $(handoff_sdc.joiner)_func.sdc > $(handoff_work)/timing_view.sdc
 	for corner in $(handoff_corners); do \
 	  $(call handoff_time,lib_$$corner) $(call orfs,joiner) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) \
 	    TYPICAL_LIB_FILES="$(call handoff_libs,TC_NLDM_LIB_FILES) $(HANDOFF_SLICE_VIEWS)/joiner_slice_typical.lib" \

@@ -174,6 +174,8 @@ HANDOFF_DIR             build/handoff                          output folder, on
 HANDOFF_SLICE_ODB       the slice's results/.../6_final.odb    slice database, with its .gds, .v and .spef beside it
 HANDOFF_JOINER_ODB      the top's results/.../6_final.odb      top database, with its .gds, .v and .spef beside it
 HANDOFF_SLICE_VIEWS     build/slice/views                      the slice's LEF and Liberty, read by the top's views
+HANDOFF_SLICE_SDC       constraints/slice                      the slice's mode constraints, with _func.sdc and _shift.sdc appended
+HANDOFF_JOINER_SDC      constraints/joiner                     the top's mode constraints, with _func.sdc and _shift.sdc appended
 ======================= ====================================== =================================================
 
 Estimates
@@ -181,7 +183,7 @@ Estimates
 
 The register file `fakeregfile_128x64` has a typical Liberty view only. Its cells carry a 10% derate, early and late, at every corner, twice the 5% of the other cells. Every figure that depends on timing through the macros is an estimate: the slice's timing at SS and FF, its Liberty views at those corners, and the top's views and timing through them.
 
-The top's own sign-off passes, but timing across the hierarchy is still open. Flat timing of both netlists misses setup at SS by 49.9 ps on 6 paths from input ports (`scan_in` bits of slices 6 and 7, and `plane_valid[0]`) and hold at FF by 0.2 ps on one endpoint, and no path between registers misses. Flat timing counts input delays from the mean over the slices' registers too, so its budgets differ from those of the top's own sign-off, where these paths pass.
+Flat timing across the hierarchy passes in both modes at SS and FF, with the figures given in the README's table of targets. It times through the slices' macros, so these figures are estimates too.
 
 Second revision
 ---------------
@@ -191,9 +193,9 @@ The second revision keeps the top's ports, budgets, outline, pins and views. It 
 =========== ========================================================================
 level       change
 =========== ========================================================================
-slice       new output `sts_replay` on the west edge (M4), in the place reserved for it, a one-cycle pulse with the 0.450 ns budget of the other `sts_*` outputs
+slice       new output `sts_replay` on the west edge (M4), in the place reserved for it, a one-cycle pulse with an output budget of 0.650 ns in mode `func` and 0.450 ns in mode `shift`
 top         STATUS bit 4 `replay` (W1C), sticky in the `clk` domain, set by any slice's `sts_replay`, cleared by `rst_n` and kept by `aresetn`
 top         ID reads 0x4A520002 (revision field 2)
 =========== ========================================================================
 
-The change is made in spare cells, so the clock trees, macros and pins stay as they are, except for the new slice pin, which stays inside the top. The second revision's views are written by the same target, with the variables above naming its databases, its slice views and its own folder.
+The change is made in spare cells, so the clock trees, macros and pins stay as they are, except for the new slice pin, which stays inside the top. The second revision's views are written by the same target, with the variables above naming its databases, its slice views, its mode constraints and its own folder. `make handoff-eco` does this for the second revision's slice, with the constraints `constraints/slice_eco_func.sdc` and `slice_eco_shift.sdc`, which add the budget of `sts_replay`, and writes to build/handoff_eco/slice. The second revision's top has no database yet, so it has no views.

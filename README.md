@@ -4,7 +4,7 @@ The cross-plane reduction joiner of a four-plane AI NIC. It adds the FP32 partia
 
 ![routed top](runs/joiner_route.png)
 
-Status at commit b340b89 (release run 24, record "First revision: flat timing by sign-off's reference, and the release run"): the first revision passes the sign-off command at both levels and every own check of the release target. The slice gives SIGNOFF PASS, the top SIGNOFF PASS, and flat timing across the hierarchy passes in both modes at SS and FF (setup +12.2 ps and hold +16.0 ps at SS, setup +99.5 ps and hold +4.9 ps at FF in functional mode). The run was made in two parts in one fresh clone: the build up to the top's detailed route from an empty build folder at b3541ee, then `make signoff` at b340b89, which found those stages' inputs unchanged and skipped them. No single command ran from an empty folder to the end at one commit. The RTL is frozen at commit 92a6a95 (Cross-plane reduction joiner, section RTL freeze).
+Status at commit b340b89 (release run 24, record "First revision: flat timing by sign-off's reference, and the release run"): the first revision passes the sign-off command at both levels and every own check of the release target. The slice gives SIGNOFF PASS, the top SIGNOFF PASS, and flat timing across the hierarchy passes in both modes at SS and FF (setup +12.2 ps and hold +16.0 ps at SS, setup +99.5 ps and hold +4.9 ps at FF in functional mode). The timing at SS and FF of both levels and across them is an estimate, because the register file has a typical Liberty view only and is timed at those corners with a 10% derate (Joiner integration, section Estimates). The run was made in two parts in one fresh clone: the build up to the top's detailed route from an empty build folder at b3541ee, then `make signoff` at b340b89, which found those stages' inputs unchanged and skipped them. No single command ran from an empty folder to the end at one commit. The RTL is frozen at commit 92a6a95 (Cross-plane reduction joiner, section RTL freeze).
 
 The second revision (replayed beats dropped, Cross-plane reduction joiner, section Second revision) is not signed off. Its specification, reference model, protocol models, RTL and testbench patches (eco/) and the slice's physical ECO exist; the second-revision testbench passes at both levels. The slice ECO misses routing and DRC (22 corner spacings against held wires), equivalence (8 undecided registers) and one gate-level run, and the top's physical ECO is not yet written. Every miss is listed in signoff/pending.
 
@@ -17,9 +17,9 @@ The second revision (replayed beats dropped, Cross-plane reduction joiner, secti
 | mutants caught, top (all / control) | 26 of 30 / 14 of 20 | 29 / 20 | `signoff --only mutants` | 4c76ec0 |
 | mutants caught, slice (all / control) | 26 of 30 / 14 of 20 | 30 / 19 | `signoff --only mutants` | 4c76ec0 |
 | RTL line and branch coverage (both levels) | 90% | passed | `signoff --only coverage` | c99e9f5 |
-| setup WNS at SS after placement, slice | -55 ps or better | +91.0 ps | `make slice-report` | e059284 |
-| setup WNS at SS after placement, top | -55 ps or better | +23.0 ps | `make joiner-report` | 6932617 |
-| hold after placement at FF, ideal clocks (slice / top) | 0 or better | -12.4 ps / +2.7 ps | `make slice-report joiner-report` | 6932617 |
+| setup WNS at SS after placement, slice | -55 ps or better | +91.0 ps, estimate | `make slice-report` | e059284 |
+| setup WNS at SS after placement, top | -55 ps or better | +23.0 ps, estimate | `make joiner-report` | 6932617 |
+| hold after placement at FF, ideal clocks (slice / top) | 0 or better | -12.4 ps / +2.7 ps, estimates | `make slice-report joiner-report` | 6932617 |
 | slice utilization | 53% | 53.39% placed (run 24) | `make target-checks` | b340b89 |
 | channels between slices | at most 12 um | 12.0 um (run 24) | `make target-checks` | b340b89 |
 | SLVT share of cells (slice / top) | at most 32% | 19.9% / 23.5% routed (run 24) | `make target-checks` | b340b89 |
@@ -29,13 +29,13 @@ The second revision (replayed beats dropped, Cross-plane reduction joiner, secti
 | placed cells (slice / top) | 26,000 / 18,000 estimated; 43,000 / 47,000 planned from the first synthesis | 45,900 / 72,246 (run 24) | `signoff run` | b340b89 |
 | second revision: testbench (slice / top) | every run passes | 12 of 12 / 12 of 12, 230.4 Gb/s, 15 cycles | `signoff run signoff/{slice,joiner}_eco.toml --only bench` | 531c48b |
 | second revision: cells added or moved (slice / top) | at most 200 / 20 | 27 (7 new, 20 spares, 0 moved) / not built | `make eco-count` | 22caaa1 |
-| setup at SS and hold at FF, routed, with parasitics (slice) | 0 or better | +27.1 ps / +5.4 ps (run 24) | `signoff run signoff/slice.toml` | b340b89 |
-| setup at SS and hold at FF, routed, with parasitics (top) | 0 or better | +15.1 ps / +5.8 ps (SS hold +16.0 ps; run 22: +1.1 / +6.4 ps), run 24 | `signoff run signoff/joiner.toml` | b340b89 |
-| setup and hold across the hierarchy (flat), func / shift | 0 or better | SS +12.2 / +16.0 ps, FF +99.5 / +4.9 ps; shift SS +5,001.2 / +16.0 ps, FF +5,336.5 / +4.9 ps (run 24; run 22 by its old reference: SS setup -49.9 ps on 6, FF hold -0.2 ps on 1) | `make flat-timing` | b340b89 |
+| setup at SS and hold at FF, routed, with parasitics (slice) | 0 or better | +27.1 ps / +5.4 ps (run 24), estimates | `signoff run signoff/slice.toml` | b340b89 |
+| setup at SS and hold at FF, routed, with parasitics (top) | 0 or better | +15.1 ps / +5.8 ps (SS hold +16.0 ps), run 24, estimates | `signoff run signoff/joiner.toml` | b340b89 |
+| setup and hold across the hierarchy (flat), func / shift | 0 or better | SS +12.2 / +16.0 ps, FF +99.5 / +4.9 ps; shift SS +5,001.2 / +16.0 ps, FF +5,336.5 / +4.9 ps (run 24), estimates | `make flat-timing` | b340b89 |
 | skew at port registers (slice / top) | at most 55.6 ps | 44.1 ps / 45.1 ps at sign-off's worst corner; 32.4 ps / 23.2 ps at SS by the own check (run 24) | `signoff run`, `make target-checks` | b340b89 |
 | static IR drop (slice / top) | 0.5% / 2.5% | 0.452% / 2.24% (run 24) | `signoff run` | b340b89 |
 | DRC, LVS, antennas (slice / top) | clean | clean (the kit has no antenna rules) / pass (run 24) | `signoff run` | b340b89 |
-| sign-off (slice / top) | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS (run 24) | `make signoff` | b340b89 |
+| sign-off (slice / top) | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS (run 24), timing at SS and FF an estimate | `make signoff` | b340b89 |
 
 
 ## Layout
@@ -68,6 +68,7 @@ The project needs the machine's `signoff` command (the sign-off checks), OpenROA
 | `make flat-timing flat-timing-case` | setup and hold across the hierarchy in both modes at SS and FF, from both levels' final netlists and parasitics, with port delays counted from the reference register that the top's sign-off uses, with its bad case |
 | `make eco-sources`, `make eco-bench-case`, `make eco-count` | the second revision: its RTL and testbench patched in a copy (build/eco), the bench's bad case (the first revision's RTL must fail), and the count of cells that its physical ECO adds or moves |
 | `make handoff` | the views for chip integration at both levels, in build/handoff/slice and build/handoff/joiner, from the final databases. A level is written again only when its inputs change, and the target fails on a missing or empty view |
+| `make handoff-eco` | the second revision's slice views, in build/handoff_eco/slice |
 | `make signoff` | the release run: both levels from a clean checkout to GDS, the sign-off command on each, the hand-off views, and every check above on the final databases (`scan_stage=6_final target_stage=6_final`) |
 
 ## Hand-off views
@@ -80,3 +81,5 @@ The project needs the machine's `signoff` command (the sign-off checks), OpenROA
 - NAME_slow.lib, NAME_typical.lib, NAME_fast.lib, the timing models at SS, TT and FF, one corner a session
 - NAME_slow.spef, NAME_typical.spef, NAME_fast.spef, the parasitics of the final extraction
 - NAME_func.sdc, NAME_shift.sdc, the constraints of each mode, with the budgets' reference registers named
+
+The Liberty views at SS and FF, and the top's typical view through the slices, are estimates (Joiner integration, section Estimates). `make handoff-eco` writes the second revision's slice views in build/handoff_eco/slice, from the slice ECO's database and views and its own mode constraints, which carry the budget of `sts_replay`. The second revision's top has no database, so it has no views yet.
