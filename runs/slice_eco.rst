@@ -92,6 +92,27 @@ others     PASS   placement, grid, size, structure, crossings, design, parasitic
 
 The router in the ECO's session reported no violation, so it does not see corner spacing between its new wires and the held nets' fixed shapes. A variant outside the committed stage left the other nets as ordinary routed nets, only without their guides: the router then took them all into its first pass again and reached 9.2 GB at 10% of it, so it was stopped. The flow's own route stage, which routes every net, left none in the first revision, but it took 16 GB on 8 threads there, and the ECO's first attempt at a whole route reached 13.5 GB. The gate-level miss of the registers run comes with the synthesized netlist of the patched RTL too, so it does not come from the ECO's edits; the RTL bench passes the same run.
 
+Hand-off views
+--------------
+
+The hand-off target first took each level's mode constraints from constraints/slice_func.sdc and slice_shift.sdc whatever database it was given, so the second revision's slice SDCs had no budget on `sts_replay`. It now takes the constraints named by ``HANDOFF_SLICE_SDC`` and lists them as the stage's inputs, and ``make handoff-eco`` gives it constraints/slice_eco for the second revision.
+
+Runs at commit 6095044, on a slice ECO database rebuilt from an empty build folder by ``make slice-files slice-views slice-eco NUM_CORES=8`` (``make eco-count`` again gives 27 cells): ``make handoff-eco NUM_CORES=4``, and for comparison ``make handoff-slice`` with the same database and views and the first revision's constraints. Lines of the written joiner_slice_func.sdc::
+
+  set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_slot_table/age[194]$_SDFFE_PP0P_/CLK}] [get_ports {sts_replay}]
+  set_output_delay 650.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_slot_table/age[194]$_SDFFE_PP0P_/CLK}] [get_ports {sts_replay}]
+
+=========================================== ======================== ========================
+figure                                      first revision's SDC     second revision's SDC
+=========================================== ======================== ========================
+`set_output_delay` lines, `func` / `shift`   574 / 574                576 / 576
+`sts_replay` budget, `func` / `shift`       none / none              650 / 450 ps
+time and peak memory, SDC `func`            -                        48 s, 1.7 GB
+time and peak memory, SDC `shift`           -                        40 s, 1.5 GB
+=========================================== ======================== ========================
+
+The 11 views passed the target's own check. An added comment line in constraints/slice_eco_shift.sdc made the stage run again, and so did taking it out.
+
 Open
 ----
 
@@ -99,4 +120,4 @@ Open
 * Equivalence with the synthesis of the patched RTL: 8 undecided registers behind the data correction. The rtl check proves the same netlist against the RTL (245 points by random cycles).
 * Gate-level simulation: test=registers (LATE_COUNT 41 against 43) on both netlists.
 * The run is not recorded in runs/signoff.csv (no --record).
-* Not checked here: the scan chains' shift with the flop taken (scan-check), flat timing with the top, and the top's own second revision, which takes `sts_replay` from each slice.
+* Not checked here: the scan chains' shift with the flop taken (scan-check), flat timing with the top, and the top's own second revision, which takes `sts_replay` from each slice. The second revision's top has no database, so it has no hand-off views.
